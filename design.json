@@ -83,7 +83,9 @@
       "+test=workload",
       "+test=vt15",
       "+test=zero_lag",
-      "+test=access"
+      "+test=access",
+      "+test=mbist_exit",
+      "+test=passing_frames"
     ]
   },
   "spec": "doc/spec.rst",

@@ -171,7 +171,7 @@ Later findings
 --------------
 
 These faults were found by the bench and by the crossing analysis after the
-reviews. Each is given in the same form; L2 to L4 are open.
+reviews. Each is given in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +206,25 @@ reviews. Each is given in the same form; L2 to L4 are open.
        so a Capture-DR within a TCK period of that edge can read done with
        stale fail bits. A later read is right.
      - minor
-     - Open. Setting done one clk cycle after the last check would close it.
-     - not covered; found by reading the crossing list (signoff crossings
-       passes it as a synchroniser per bit)
+     - Fixed: the BIST compares in a registered stage of its own, and done is
+       set one clk cycle after the last compare has updated fail and
+       fail_index.
+     - the BIST fault bench (tb/run_fault_bench.sh, test mbist_status), in
+       which no capture saw fail before done on the old RTL; memory_bist unit
+       bench, a fault on only the last read and a stuck bit in each memory
    * - L3
      - The reset on leaving MBIST clears the clk side of the ring handshake
        (ack, reg_result) while ring_clk is not reset, so a ring access that
        completes within two ring cycles of that reset can be answered wrongly
        or run twice.
      - minor
-     - Open. Reset-domain crossings are not judged by sign-off.
-     - not covered
+     - Fixed: the ring_clk half of the handshake (req and u_ack_sync) is reset
+       from u_ring_handshake_reset_sync, a ring_clk copy of the clk domain
+       reset, so both halves are cleared together and an open access is
+       answered busy.
+     - run mbist_exit (14 frames answered 00 on the old RTL, none now);
+       register_ring unit bench, a 16-cycle clk reset in each of 24 cycles of
+       an access (the old RTL ran the access twice or answered 00)
    * - L4
      - The tracker's config registers and the register file's walk_other
        sample the ring's address and data every clk cycle with no enable.
@@ -224,6 +232,7 @@ reviews. Each is given in the same form; L2 to L4 are open.
        a sample could be metastable, so the function holds, but no check can
        prove it.
      - minor
-     - Open. An enable on grp_write for the config registers would make the
-       crossing a qualified one.
-     - listed as "other" in the crossing list, taken on its reason
+     - Fixed: the config registers load only on grp_write and walk_other only
+       on walk_valid[0], so the crossing is listed as qualified.
+     - signoff crossings once the flow has run on this RTL (not run yet);
+       runs access and passing_frames for the function

@@ -617,9 +617,15 @@ behind a wrapper.
   and two-flop synchronizers. The worst burst at full load leaves it far from
   full, because the bus never delivers more than one byte per ing_clk cycle.
 - ring_clk to clk and back: a request and acknowledge handshake, with the
-  frame's address and data held stable while the request is up.
+  frame's address and data held stable while the request is up. Every clk
+  register that takes the address or data loads only in an access state that
+  the synchronized request started. The ring_clk half of the handshake is
+  reset with the clk domain through a reset synchronizer of its own, so a
+  reset of the clk domain alone, as on leaving MBIST, clears both halves.
 - tck to clk: the MBIST hold and start through synchronizers; the BIST status
-  is static once done and is read into tck through synchronizers.
+  is read into tck through synchronizers. done is set one clk cycle after the
+  last compare has set fail and the index, so the status is static whenever
+  done is seen.
 - rst_n reaches each domain through a reset synchronizer, asserted at once and
   released on that domain's clock. In test mode the synchronizers are bypassed.
 
@@ -723,9 +729,44 @@ of 1.5 times the planned cells.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3337346, after the group tracker's restart fixes
-(design review L1). Later changes to it go through an ECO with its own patch
-and sign-off configuration. The outline follows from the placed standard-cell
+The RTL was frozen at commit 3337346, after the group tracker's restart fixes
+(design review L1). Since then it has changed only where a report, a review
+finding or a failing test named the cause, and each change reran the bench,
+coverage, mutants and the scan, reset and EXTEST simulations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Unit
+     - Change
+     - Cause
+   * - memory_bist
+     - Each SRAM's read data is compared on its own and the 13 results are
+       registered; fail and fail_index follow a cycle later, and done a cycle
+       after them. bist_read is the first stage of the check pipeline.
+     - Setup miss of 1.381 ns into fail_index (run pass3); design review L2;
+       8 B-port BIST enables unmatched by the rtl proof (merged register)
+   * - SRAM wrappers
+     - BIST_MEN is gated by the wrapper's own bist_en.
+     - The SRAM Liberty charges BIST-port power whenever BIST_MEN is high, so
+       the BIST-window power counted all 13 SRAMs as active (design review R10)
+   * - register_ring, ddc_core, truckee_ddc
+     - The ring_clk half of the ring handshake has its own reset synchronizer
+       on the MBIST-exit reset.
+     - Design review L3
+   * - group_tracker, register_file
+     - The configuration and walk registers load only when the synchronized
+       strobe says the ring data is held.
+     - Design review L4
+   * - slot_demapper, slot_demapper_pending
+     - fold_valid and v5_valid come from registers computed a cycle ahead;
+       eng_addr2 becomes the 6-bit eng_group and eng_wmask the 10-bit
+       eng_mask_fields.
+     - Setup miss of 0.290 ns into eng_wdata (run pass3); constant and
+       duplicate registers that the rtl proof could not match
+
+The outline follows from the placed standard-cell
 area of run pass3, 1,125,002 um2 after scan replacement, and the SRAMs'
 2,755,505 um2 at 53% utilization:
 

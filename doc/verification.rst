@@ -9,6 +9,13 @@ bus and knows, for every group, the byte stream that the mapper must receive.
 The bench runs under Verilator (``--binary --timing``) from the repository
 root, and each run is chosen with ``+test=NAME``.
 
+One case needs a memory fault that no pin can cause. It runs in a second, small
+bench that forces the read data of one SRAM wrapper for a single cycle, started
+with ``tb/run_fault_bench.sh``. Sign-off cannot take that bench as an extra
+bench, because its mutants simulate the flattened RTL, where the wrapper's
+name does not exist. So the fault bench runs outside sign-off, in neither
+coverage nor mutants, and never on a netlist.
+
 Bench
 -----
 
@@ -48,6 +55,13 @@ Bench
      - tb/truckee_ddc_tb.sv, tb/truckee_ddc_tests.svh
      - clocks, pins, scenario planning, configuration through the ring, the
        runs and a watchdog for each
+   * - fault bench
+     - tb/truckee_ddc_bist_tb.sv, tb/ddc_cell_models.sv,
+       tb/run_fault_bench.sh
+     - clk and the TAP driver only, the other inputs held; forces the
+       transposer_hi wrapper's read data to all ones in the cycle that holds
+       the last March read, counted from the wrapper's BIST read enable; plain
+       models of the eight kit cells in the RTL, with the kit's SRAM models
 
 Clocks run at the specified periods in every run: clk 9.708 ns (or the value
 of ``+period_ns``), ing_clk 12.86 ns, ring_clk 40 ns and tck 50 ns. The egress
@@ -173,6 +187,41 @@ Runs
        disabled one; groups 32 and 63 and members past the last read 0; SQ equal
        to n and a group that does not exist refused; CONTROL read-back; RW1C
        and irq masking; bus alignment after a misplaced V1
+   * - mbist_exit
+     - 48 times, MBIST is selected and then left k x 8.3 ns (k = 0 to 47)
+       after the last bit of a ring frame reaches the chip, so that the access
+       completes in the clk domain before, during or after the reset that ends
+       MBIST. The frame is in turn an ID read, an IRQ_MASK write and the
+       enable of a group whose register was written during MBIST.
+     - design review L3
+     - every frame back exactly once, done or busy; a done ID read returns the
+       ID; after the exit the written register reads 0 or the frame's value,
+       never the value written during MBIST; the first frame after the exit
+       done; IRQ_STATUS clean at the end
+   * - passing_frames
+     - All 32 groups enabled with regions end to end and one member in each
+       even group, then 36 rounds of three frames that must not execute (a hop
+       count, a status already set, or no operation), each carrying a random
+       address in the register map and random data, and one real access after
+       them: an odd group disabled or enabled again, which walks every region,
+       or a read of its GROUP_CONFIG.
+     - design review L4
+     - every GROUP_CONFIG, the written and some unwritten MEMBER_CONFIG,
+       CONTROL and IRQ_MASK read back as the real writes left them; no
+       refusal in IRQ_STATUS; the passing frames come back as the ring master
+       expects
+   * - mbist_status (fault bench)
+     - BIST is run five times with the last read of transposer_hi spoiled.
+       The first run is polled to time the spoiled read from the start. Each
+       later run takes one Capture-DR whose synchronizer sample falls in one
+       clk cycle, from half a cycle before the spoiled data leaves the wrapper
+       register to 2.5 cycles after.
+     - design review L2
+     - a Capture-DR that reads done also reads fail and index 12, as a read
+       2 us later does; one capture reads fail and index 12 with done clear,
+       because done is set a clk cycle after the last compare; the spoiled
+       read at the same time in every run; done, fail and index 12 at the end
+       of each run
 
 Ready is dropped at nine phases after an egress edge (0.3 to 18.5 ns, both
 sides of the core edge in the middle of the egress cycle) for one to six
@@ -239,9 +288,10 @@ writes are at least 3.84 us apart and the sweep of 336 entries takes about
 Run time
 --------
 
-Measured with ``signoff run signoff/truckee_ddc.toml -j 4 --only
-lock,design,bench,coverage,mutants`` on this revision, with the machine shared
-with other jobs (load average about 10 on 15 cores):
+Measured with ``signoff run signoff/truckee_ddc.toml -j 2 --only
+lock,design,bench,coverage`` on the RTL with the fixes for design review L2 to
+L4, with the machine shared with other jobs (load average 11 to 14 on 15
+cores):
 
 .. list-table::
    :header-rows: 1
@@ -251,24 +301,34 @@ with other jobs (load average about 10 on 15 cores):
      - Wall time (s)
    * - workload
      - 9.9
-     - 6.8
+     - 8.4
    * - vt15
      - 24.2
-     - 18.1
+     - 24.1
    * - zero_lag
-     - 11.7
-     - 8.7
+     - 11.2
+     - 9.5
    * - access
      - 1.3
+     - 1.0
+   * - mbist_exit
+     - 1.2
      - 1.1
+   * - passing_frames
+     - 1.1
+     - 1.2
+   * - mbist_status (fault bench, outside sign-off)
+     - 5.0
+     - 4.1
 
-The four runs took 34.7 s together against the 40 s budget. When other jobs
-slowed the simulator to 0.8 ms of simulated time a second, the same runs took
-40 to 46 s. The previous revision
-simulated 51.6 ms where this one simulates 47.1 ms, because the traffic after
-MBIST no longer waits 5.5 ms for a new alignment. Nearly all of the time is
-the 16 ms multiframe: three of the vt15 checks cannot happen before the second
-alignment signal of their members, and every alignment costs 5.5 ms.
+The six runs of the main bench took 45.3 s together, over the 40 s budget,
+and 53.4 s in a second run at a lower load. The two new runs take 2.2 to 3.4 s
+of that. The four older runs took 34.7 s at a load
+of about 10 on the previous revision, and 43 s here, so the excess comes mostly
+from the load. The fault bench is outside that budget, and
+``tb/run_fault_bench.sh`` takes about 25 s with its build. Nearly all of the time is the 16 ms
+multiframe: three of the vt15 checks cannot happen before the second alignment
+signal of their members, and every alignment costs 5.5 ms.
 
 Results on the current RTL
 --------------------------
@@ -356,6 +416,83 @@ a throughput figure of 98.5%, a bench mistake that cleared the mode bit during
 an egress reset was caught by the row and status checks, and each answered
 survivor above was run as a mutant and failed its run.
 
+Cases for design review L2 to L4
+--------------------------------
+
+We wrote mbist_status, mbist_exit and passing_frames from the interface note
+and the three findings, and ran them on the RTL of commit ddec08f, before the
+fixes, and on the RTL with the fixes. mbist_exit and passing_frames ran in
+``signoff run --only design,bench,coverage`` (with ``lock`` as well on the
+fixed RTL). mbist_status ran with ``tb/run_fault_bench.sh``, which takes the
+older RTL from a directory given as its argument (``git archive ddec08f rtl
+design.json | tar -x -C DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL before the fixes
+     - RTL with the fixes
+   * - mbist_status
+     - fails: no capture saw fail and index 12 before done
+     - passes
+   * - mbist_exit
+     - fails at 7 of 48 offsets (207.5 to 282.2 ns): status 00
+     - passes, 8 frames done and 40 busy
+   * - passing_frames
+     - passes
+     - passes
+
+Before the fixes, the capture half a clk cycle after the spoiled data left the
+wrapper read 0x67 (done, fail and index 12 together), and the one half a cycle
+before read only the start bit (0x01). So done and the failure came on one
+edge, as L2 says. With the fixes the capture 1.5 cycles after read 0x65 (fail
+and index 12 without done) and the one 2.5 cycles after read 0x67. Before the
+fixes, the ID reads and IRQ_MASK writes whose acknowledge was crossing into
+ring_clk at the exit reset came back with status 00:
+
+::
+
+    [615.582 us] ERROR ring frame 0x8400000c00000064 came back not executed
+    [615.622 us] ERROR offset 207.5 ns: 0x0003 write across the MBIST exit answered 00, expected done or busy
+
+With the fixes, 40 frames were answered busy and 8 done, and every register
+read 0 or the written value after the exit. No group enable failed in the
+sweep before the fixes, so L3 is shown by the ID reads and IRQ_MASK writes
+alone.
+
+On the fixed RTL with the two new runs, the main bench covers 98.73% of the
+lines (1,873 of 1,897) and 98.07% of the branches (811 of 827). The failure
+branch of the BIST results is among the lines left, because the fault bench
+does not count. ``signoff run --only mutants`` caught 26 of 30 drawn mutants
+and 15 of 20 control mutants, against bars of 26 and 14, with the same
+survivors as before. Four of the caught mutants (a hop count bit of the ring
+frame, the ring's acknowledge synchronizer, and two in the register file's
+write and walk) were caught in passing_frames.
+
+These cases have limits that we could not remove in simulation:
+
+- A Capture-DR that reads done with a stale fail needs one synchronizer bit to
+  resolve differently from its neighbour, which a two-state simulation
+  without delays never does. The check on every capture that reads done
+  therefore cannot fail by itself. mbist_status catches L2 through the check
+  that fail is seen ahead of done. That check depends on where the sample
+  falls: the status synchronizer samples at the first tck rise of Select-DR,
+  75 ns after a scan starts with tck stopped. A change of that timing would
+  move the samples by whole tck periods and make the run fail, never pass
+  wrongly.
+- The fault is planted through a hierarchical force on the transposer_hi
+  wrapper, so the fault bench names ``u_core.u_transposer_hi_ram`` and its
+  ports. It cannot run on a netlist or under sign-off, and its lines do not
+  count towards coverage or mutants.
+- mbist_exit cannot show an access run twice when both runs write the same
+  value, and it accepts either 0 or the written value after the exit, since
+  the interface note leaves open which side of the reset a done access fell on.
+- passing_frames passes on both RTLs. Registers that sample without an enable
+  go wrong only through metastability, which the simulation does not have, so
+  the run can show only that the fixed RTL still ignores the passing frames.
+  L4 stays a matter for the crossing check.
+
 Not covered
 -----------
 
@@ -371,6 +508,7 @@ Not covered
 - Whether delays straddle the 96-multiframe wrap depends on which 16 ms block
   the chip gives the first member of a group; the bench places them across the
   round counter's 16 ms boundary.
-- BIST is only seen to pass; no memory fault is planted.
+- A memory fault is planted only on the last read of transposer_hi. No
+  other memory, read or failing index is checked through the pins.
 - Scan modes are left to the scan shift simulation.
 - PARITY_COUNT is not driven to saturation.

@@ -10,6 +10,7 @@ module ddc_core #(
   input  wire        ing_rst_n,
   input  wire        ring_clk,
   input  wire        ring_rst_n,
+  input  wire        ring_handshake_rst_n,
   input  wire        ring_line_rst_n,
 
   input  wire        core_hold,
@@ -429,6 +430,7 @@ module ddc_core #(
   register_ring u_register_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .handshake_rst_n(ring_handshake_rst_n),
     .line_rst_n(ring_line_rst_n),
     .ring_din(ring_din),
     .ring_dout(ring_dout),

@@ -100,7 +100,9 @@ module group_tracker #(
   // SCAN AND CONFIGURATION STAGE
 
   // Commits and writes are also taken one cycle late, so that the grant
-  // loop starts and ends on this unit's registers only.
+  // loop starts and ends on this unit's registers only. The config registers
+  // load only on grp_write, because grp_index and grp_wdata are the ring's
+  // address and data, which hold still only while an access is open.
   reg        config_seen;
   reg [5:0]  config_group;
   reg        config_enable;
@@ -128,10 +130,12 @@ module group_tracker #(
       scan_pointer <= 11'd0;
     end else begin
       config_seen <= grp_write;
-      config_group <= grp_index;
-      config_enable <= grp_wdata[31];
-      config_count <= grp_wdata[22:16];
-      config_base <= grp_wdata[12:0];
+      if (grp_write) begin
+        config_group <= grp_index;
+        config_enable <= grp_wdata[31];
+        config_count <= grp_wdata[22:16];
+        config_base <= grp_wdata[12:0];
+      end
       scan_seen <= scan_commit;
       scan_target <= scan_group;
       scan_run <= scan_running;

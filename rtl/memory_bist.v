@@ -114,50 +114,72 @@ module memory_bist (
   end
 
   // READ CHECK
-  // Read data reaches the wrapper's output register two cycles after the port
-  // registers, so the expected value and memory index follow in a pipeline.
+  // bist_read also serves as the first stage of the check pipeline. A separate
+  // register of the same value is merged with it by synthesis, and the rtl
+  // check then finds no partner for the two-port macros' BIST read enables.
+  // The read data is in the wrapper's output register while check_valid[1]
+  // is high.
   reg  [2:0]  check_valid;
   reg  [2:0]  check_value;
-  reg  [11:0] check_memory;
-  reg  [2:0]  check_finish;
-  reg  [63:0] read_word;
+  reg  [15:0] check_memory;
+  reg  [4:0]  check_finish;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 3'd0;
       check_value <= 3'd0;
-      check_memory <= 12'd0;
-      check_finish <= 3'd0;
+      check_memory <= 16'd0;
+      check_finish <= 5'd0;
     end else begin
-      check_valid <= {check_valid[1:0], running && do_read};
+      check_valid <= {check_valid[1:0], bist_read};
       check_value <= {check_value[1:0], read_value};
-      check_memory <= {check_memory[7:0], memory};
-      check_finish <= {check_finish[1:0], finish};
+      check_memory <= {check_memory[11:0], memory};
+      check_finish <= {check_finish[3:0], finish};
     end
   end
 
-  always @(*) begin
-    case (check_memory[11:8])
-      4'd0: read_word = context_dout;
-      4'd1: read_word = {staging_lo_dout, staging_lo_dout};
-      4'd2: read_word = {staging_hi_dout, staging_hi_dout};
-      4'd3: read_word = bank_dout[63:0];
-      4'd4: read_word = bank_dout[127:64];
-      4'd5: read_word = bank_dout[191:128];
-      4'd6: read_word = bank_dout[255:192];
-      4'd7: read_word = bank_dout[319:256];
-      4'd8: read_word = bank_dout[383:320];
-      4'd9: read_word = bank_dout[447:384];
-      4'd10: read_word = bank_dout[511:448];
-      4'd11: read_word = {transposer_lo_dout, transposer_lo_dout};
-      default: read_word = {transposer_hi_dout, transposer_hi_dout};
-    endcase
+  // COMPARE
+  // Every memory is compared in parallel straight from its wrapper register,
+  // and the memory under test is chosen from the registered results a cycle
+  // later, so no path runs from the memory index through the data.
+  function word_mismatch;
+    input [63:0] word;
+    input        expected;
+    begin
+      word_mismatch = expected ? !(&word) : (|word);
+    end
+  endfunction
+
+  reg  [12:0] memory_mismatch;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_mismatch <= 13'd0;
+    end else begin
+      memory_mismatch[0] <= word_mismatch(context_dout, check_value[2]);
+      memory_mismatch[1] <= word_mismatch({staging_lo_dout, staging_lo_dout}, check_value[2]);
+      memory_mismatch[2] <= word_mismatch({staging_hi_dout, staging_hi_dout}, check_value[2]);
+      memory_mismatch[3] <= word_mismatch(bank_dout[63:0], check_value[2]);
+      memory_mismatch[4] <= word_mismatch(bank_dout[127:64], check_value[2]);
+      memory_mismatch[5] <= word_mismatch(bank_dout[191:128], check_value[2]);
+      memory_mismatch[6] <= word_mismatch(bank_dout[255:192], check_value[2]);
+      memory_mismatch[7] <= word_mismatch(bank_dout[319:256], check_value[2]);
+      memory_mismatch[8] <= word_mismatch(bank_dout[383:320], check_value[2]);
+      memory_mismatch[9] <= word_mismatch(bank_dout[447:384], check_value[2]);
+      memory_mismatch[10] <= word_mismatch(bank_dout[511:448], check_value[2]);
+      memory_mismatch[11] <= word_mismatch({transposer_lo_dout, transposer_lo_dout}, check_value[2]);
+      memory_mismatch[12] <= word_mismatch({transposer_hi_dout, transposer_hi_dout}, check_value[2]);
+    end
   end
 
-  wire        mismatch = check_value[2] ? !(&read_word) : (|read_word);
-  wire        read_error = check_valid[2] && mismatch;
+  wire [3:0]  result_memory = check_memory[15:12];
+  wire        read_error = check_valid[2] && memory_mismatch[result_memory];
 
   // RESULTS
+  // done follows the last check by one cycle, so it never rises on the edge
+  // that sets fail or fail_index. The TAP takes each bit through its own
+  // synchronizer, and a capture that sees done then also sees the final fail
+  // bits.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
@@ -168,12 +190,12 @@ module memory_bist (
       fail <= 1'b0;
       fail_index <= 4'd0;
     end else begin
-      if (check_finish[2]) begin
+      if (check_finish[4]) begin
         done <= 1'b1;
       end
       if (read_error && !fail) begin
         fail <= 1'b1;
-        fail_index <= check_memory[11:8];
+        fail_index <= result_memory;
       end
     end
   end

@@ -293,6 +293,8 @@ module register_file #(
 
   // OVERLAP WALK
   // Stage 1 takes the other group's region as it arrives, stage 2 compares.
+  // Stage 1 loads only on walk_valid[0], inside an open ring access, because
+  // walk_other samples the ring's address.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_index <= 6'd0;
@@ -307,9 +309,11 @@ module register_file #(
       end else if (walk_valid[1] && walk_other && ({1'b0, new_base} < walk_end) && ({1'b0, walk_base} < new_end)) begin
         walk_overlap <= 1'b1;
       end
-      walk_other <= group_enabled && (walk_index != reg_addr[5:0]);
-      walk_base <= grp_rdata[12:0];
-      walk_end <= group_end;
+      if (walk_valid[0]) begin
+        walk_other <= group_enabled && (walk_index != reg_addr[5:0]);
+        walk_base <= grp_rdata[12:0];
+        walk_end <= group_end;
+      end
     end
   end
 

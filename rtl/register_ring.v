@@ -2,6 +2,7 @@
 module register_ring (
   input  wire        ring_clk,
   input  wire        ring_rst_n,
+  input  wire        handshake_rst_n, // ring_clk, also asserted with the clk domain reset
   input  wire        line_rst_n,      // rst_n from its pad, not synchronized
   input  wire        ring_din,
   output reg         ring_dout,
@@ -167,8 +168,12 @@ module register_ring (
   // REQUEST
   // The address, data and direction stay still from the request until the
   // acknowledge has come back, so the clk side reads them directly.
-  always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // req and u_ack_sync are cleared by handshake_rst_n, which follows every
+  // reset of the clk side, including the one on leaving MBIST. An access still
+  // open then runs out to the deadline and is answered busy, so it is never
+  // answered from a cleared reg_result or requested a second time.
+  always @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       req <= 1'b0;
     end else if (start_access && !frame_done) begin
       req <= 1'b1;
@@ -187,7 +192,7 @@ module register_ring (
 
   synchronizer u_ack_sync (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(handshake_rst_n),
     .d(ack),
     .q(ack_synced)
   );

@@ -163,6 +163,26 @@ module slot_demapper #(
     end
   endfunction
 
+  // WRITE MASK FIELDS
+  // Every mask the engine writes sets or clears whole groups of bits, so one
+  // register bit per group is kept. A new mask that splits a group needs a
+  // field of its own here.
+  function [9:0] mask_fields;
+    input [63:0] mask;
+    begin
+      mask_fields = {|mask[63:51], |{mask[50:49], mask[46]}, mask[48], |{mask[47], mask[44:43]}, mask[45],
+                     |mask[42:36], |mask[35:11], mask[10], |mask[9:6], |mask[5:0]};
+    end
+  endfunction
+
+  function [63:0] field_mask;
+    input [9:0] fields;
+    begin
+      field_mask = {{13{fields[9]}}, {2{fields[8]}}, fields[7], fields[6], fields[8], fields[5], {2{fields[6]}},
+                    {7{fields[4]}}, {25{fields[3]}}, fields[2], {4{fields[1]}}, {6{fields[0]}}};
+    end
+  endfunction
+
   // STATIC CONTROLS
   reg ingress_reset_q;
   reg core_hold_q;
@@ -262,9 +282,10 @@ module slot_demapper #(
   reg  [2:0]  eng_op;
   reg  [8:0]  eng_addr;
   reg  [63:0] eng_wdata;
-  reg  [63:0] eng_wmask;
+  reg  [9:0]  eng_mask_fields;
+  wire [63:0] eng_wmask;
   reg         eng_second;
-  reg  [8:0]  eng_addr2;
+  reg  [5:0]  eng_group;               // group entry of the second write
   wire        eng_wants = eng_state == ES_RD || eng_state == ES_WR;
   wire        scan_wants;
   wire [8:0]  scan_member;
@@ -287,6 +308,7 @@ module slot_demapper #(
                     dp_read ? s1_member :
                     eng_grant ? eng_addr : scan_member;
   assign ctx_din = (clear_access || sweep_access) ? 64'd0 : eng_wdata;
+  assign eng_wmask = field_mask(eng_mask_fields);
   assign ctx_bm = clear_access ? {64{1'b1}} : sweep_access ? SWEEP_MASK : eng_wmask;
 
   // DATAPATH S1: POPPED ENTRY, CONTEXT READ
@@ -511,7 +533,8 @@ module slot_demapper #(
   wire        v5_mark = v5_event && !v5_push && v5_same;
   wire        v5_clear;
 
-  // the pointer waits on a member until its V5 has been written
+  // the pointer waits on a member until its V5 has been written. u_pending
+  // forms v5_valid a cycle ahead and expects the pointer to step whenever it is low.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v5_flags <= 9'd0;
@@ -613,7 +636,8 @@ module slot_demapper #(
     .any_j(any_j)
   );
 
-  // the pointer waits on a member until its fold has been written
+  // the pointer waits on a member until its fold has been written. u_pending
+  // forms fold_valid a cycle ahead and expects the pointer to step whenever it is low.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       fold_ptr <= 9'd0;
@@ -1009,14 +1033,14 @@ module slot_demapper #(
             eng_v5_flagged <= 1'b0;
             eng_j_valid <= v5_head[25];
             eng_wdata <= {13'd0, ST_MFH, v5_head[24], 5'd0, v5_head[14:0], 11'h7ff, 17'd0};
-            eng_wmask <= (M_STATE & ~M_LOM) | (v5_head[24] ? M_LOM : 64'd0);
+            eng_mask_fields <= mask_fields((M_STATE & ~M_LOM) | (v5_head[24] ? M_LOM : 64'd0));
           end else begin
             // a flagged V5 is written a few rounds later, before any correction of the new count
             eng_addr <= v5_ptr;
             eng_v5_flagged <= 1'b1;
             eng_j_valid <= 1'b1;
             eng_wdata <= {13'd0, ST_MFH, v5_burst[15], 5'd0, v5_burst[14:0], 11'h7ff, 17'd0};
-            eng_wmask <= (M_STATE & ~M_LOM) | (v5_burst[15] ? M_LOM : 64'd0);
+            eng_mask_fields <= mask_fields((M_STATE & ~M_LOM) | (v5_burst[15] ? M_LOM : 64'd0));
           end
         end else if (pick_mreg) begin
           eng_addr <= mr_member;
@@ -1028,7 +1052,7 @@ module slot_demapper #(
         end else if (pick_scan) begin
           eng_addr <= {3'b111, sc_group};
           eng_wdata <= M_DIRTY;
-          eng_wmask <= M_DIRTY;
+          eng_mask_fields <= mask_fields(M_DIRTY);
         end
       end
       ES_RD: begin
@@ -1044,20 +1068,20 @@ module slot_demapper #(
         case (eng_op)
           OP_MWR: begin
             eng_wdata <= m_data;
-            eng_wmask <= m_mask;
-            eng_addr2 <= {3'b111, e_grp};
+            eng_mask_fields <= mask_fields(m_mask);
+            eng_group <= e_grp;
           end
           OP_FOLD: begin
             eng_wdata <= fold_data;
-            eng_wmask <= M_STATE;
+            eng_mask_fields <= mask_fields(M_STATE);
           end
           OP_SUPD: begin
             eng_wdata <= u_data;
-            eng_wmask <= u_mask;
+            eng_mask_fields <= mask_fields(u_mask);
           end
           default: begin
             eng_wdata <= {53'd0, 1'b0, bound_valid, bound_member};
-            eng_wmask <= M_GROUP;
+            eng_mask_fields <= mask_fields(M_GROUP);
             scan_group <= sc_group;
             scan_running <= bound_valid;
             scan_bound <= bound_member;
@@ -1068,9 +1092,9 @@ module slot_demapper #(
       end
       ES_WR: begin
         if (eng_grant && eng_second) begin
-          eng_addr <= eng_addr2;
+          eng_addr <= {3'b111, eng_group};
           eng_wdata <= M_DIRTY;
-          eng_wmask <= M_DIRTY;
+          eng_mask_fields <= mask_fields(M_DIRTY);
         end
       end
       default: begin

@@ -115,6 +115,52 @@ module slot_demapper_pending (
     end
   endgenerate
 
+  // LOOKAHEAD
+  // fold_valid and v5_valid select the engine's next operation, so both come
+  // from flip-flops. Each is formed a cycle early from the next flag state at
+  // its pointer and at the member after it. The owner of a pointer must step
+  // it in exactly the cycles where its output is low, flush cycles aside.
+  reg        fold_pending;
+  reg        v5_pending;
+  wire [8:0] fold_after = (fold_member == MEMBERS - 1) ? 9'd0 : fold_member + 9'd1;
+  wire [8:0] v5_after = (v5_member == MEMBERS - 1) ? 9'd0 : v5_member + 9'd1;
+
+  wire       fold_here_set = (k4_set && k4_member == fold_member) || (j_set && j_member == fold_member);
+  wire       fold_here_clear = clear && clear_member == fold_member;
+  wire       fold_here_k4 = k4_valid[fold_member] && !(fold_here_clear && clear_k4);
+  wire       fold_here_j = j_valid[fold_member] && !(fold_here_clear && clear_j);
+  wire       fold_here_next = fold_here_set || fold_here_k4 || fold_here_j;
+
+  wire       fold_after_set = (k4_set && k4_member == fold_after) || (j_set && j_member == fold_after);
+  wire       fold_after_clear = clear && clear_member == fold_after;
+  wire       fold_after_k4 = k4_valid[fold_after] && !(fold_after_clear && clear_k4);
+  wire       fold_after_j = j_valid[fold_after] && !(fold_after_clear && clear_j);
+  wire       fold_after_next = fold_after_set || fold_after_k4 || fold_after_j;
+
+  wire       v5_here_set = v5_set && k4_member == v5_member;
+  wire       v5_here_clear = clear && clear_v5 && clear_member == v5_member;
+  wire       v5_here_next = v5_here_set || (v5_flag[v5_member] && !v5_here_clear);
+
+  wire       v5_after_set = v5_set && k4_member == v5_after;
+  wire       v5_after_clear = clear && clear_v5 && clear_member == v5_after;
+  wire       v5_after_next = v5_after_set || (v5_flag[v5_after] && !v5_after_clear);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_pending <= 1'b0;
+      v5_pending <= 1'b0;
+    end else if (flush) begin
+      fold_pending <= 1'b0;
+      v5_pending <= 1'b0;
+    end else begin
+      fold_pending <= fold_pending ? fold_here_next : fold_after_next;
+      v5_pending <= v5_pending ? v5_here_next : v5_after_next;
+    end
+  end
+
+  assign fold_valid = fold_pending;
+  assign v5_valid = v5_pending;
+
   // READ PORTS
   assign read_j_valid = j_valid[read_member];
   assign read_j_negative = j_sign[read_member];
@@ -122,8 +168,6 @@ module slot_demapper_pending (
   assign fold_k4_bits = {k4_bit1[fold_member], k4_bit2[fold_member]};
   assign fold_j_valid = j_valid[fold_member];
   assign fold_j_negative = j_sign[fold_member];
-  assign fold_valid = fold_k4_valid | fold_j_valid;
-  assign v5_valid = v5_flag[v5_member];
   assign any_j = |j_valid;
 
 endmodule

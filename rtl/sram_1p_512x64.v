@@ -44,6 +44,9 @@ module sram_1p_512x64 (
   end
 
   // MACRO
+  // The macro's Liberty charges BIST-port power whenever BIST_MEN is high,
+  // whatever BIST_EN says, so BIST_EN gates it to keep power analysis to the
+  // one SRAM under test.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(men_q),
@@ -56,7 +59,7 @@ module sram_1p_512x64 (
     .A_BM(bm_q),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_en),
-    .A_BIST_MEN(bist_men),
+    .A_BIST_MEN(bist_men & bist_en),
     .A_BIST_WEN(bist_wen),
     .A_BIST_REN(~bist_wen),
     .A_BIST_ADDR(bist_addr),

@@ -42,6 +42,9 @@ module sram_2p_256x32 (
   end
 
   // MACRO
+  // The macro's Liberty charges BIST-port power whenever BIST_MEN is high,
+  // whatever BIST_EN says, so BIST_EN gates it to keep power analysis to the
+  // one SRAM under test.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(a_men_q),
@@ -54,7 +57,7 @@ module sram_2p_256x32 (
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_en),
-    .A_BIST_MEN(a_bist_men),
+    .A_BIST_MEN(a_bist_men & bist_en),
     .A_BIST_WEN(a_bist_men),
     .A_BIST_REN(1'b0),
     .A_BIST_ADDR(a_bist_addr),
@@ -71,7 +74,7 @@ module sram_2p_256x32 (
     .B_BM({32{1'b0}}),
     .B_BIST_CLK(clk),
     .B_BIST_EN(bist_en),
-    .B_BIST_MEN(b_bist_men),
+    .B_BIST_MEN(b_bist_men & bist_en),
     .B_BIST_WEN(1'b0),
     .B_BIST_REN(b_bist_men),
     .B_BIST_ADDR(b_bist_addr),

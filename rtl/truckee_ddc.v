@@ -154,12 +154,14 @@ module truckee_ddc (
 
   // RESETS
   // The clk domain is also reset for a while after the TAP leaves MBIST. The
-  // ingress side follows that reset too, so both ends of the ingress FIFO
-  // restart together.
+  // ingress side and the ring_clk half of the register handshake follow that
+  // reset too, so both ends of the ingress FIFO and of the handshake restart
+  // together. The rest of the ring domain keeps forwarding frames.
   wire        clk_rst_n;
   wire        core_rst_n;
   wire        ing_rst_n;
   wire        ring_rst_n;
+  wire        ring_handshake_rst_n;
   wire        bist_exit_reset;
 
   reset_synchronizer u_clk_reset_sync (
@@ -183,6 +185,13 @@ module truckee_ddc (
     .rst_n(rst_n_core),
     .test_mode(test_mode_core),
     .rst_sync_n(ring_rst_n)
+  );
+
+  reset_synchronizer u_ring_handshake_reset_sync (
+    .clk(ring_clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode_core),
+    .rst_sync_n(ring_handshake_rst_n)
   );
 
   // EGRESS CLOCK
@@ -268,6 +277,7 @@ module truckee_ddc (
     .ing_rst_n(ing_rst_n),
     .ring_clk(ring_clk_core),
     .ring_rst_n(ring_rst_n),
+    .ring_handshake_rst_n(ring_handshake_rst_n),
     .ring_line_rst_n(rst_n_core),
     .core_hold(core_hold),
     .bist_start(bist_start),

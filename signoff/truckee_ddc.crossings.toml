@@ -39,10 +39,10 @@ to = ["u_core.u_register_ring.u_ack_sync.stage1"]
 reason = "The acknowledge is a level in clk, raised by reg_ack and held until the request has dropped, and returns to ring_clk through the two-flop u_ack_sync."
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_core.u_register_ring.reg_addr", "u_core.u_register_ring.reg_wdata"]
 to = ["u_core.u_group_tracker.config_group", "u_core.u_group_tracker.config_enable", "u_core.u_group_tracker.config_count", "u_core.u_group_tracker.config_base", "u_core.u_register_file.walk_other"]
-reason = "These registers sample the ring's address or write data in every clk cycle, with no enable, and are qualified only where they are used. The group tracker's config registers act only through config_hit, which needs config_seen, the grp_write of the cycle before. walk_other acts only through walk_overlap when walk_valid[1] is set, in STATE_GROUP_WALK. grp_write and the walk occur only inside an open ring access, while the ring holds address and data still, so every sample that is used was taken from stable data. A sample taken while the ring loads a new frame can be metastable, but config_seen and walk_valid[1] are low in the next cycle and mask it."
+reason = "The group tracker's config registers load the ring's address and write data only on grp_write, and walk_other loads only on walk_valid[0] in STATE_GROUP_WALK. Both come from the register file's access states, which reg_req starts from the output of u_req_sync, and both occur only while the ring holds address and data still for the open request."
 
 [[crossing]]
 scheme = "qualified"
@@ -66,7 +66,7 @@ reason = "The MBIST instruction flag (core hold) and the BIST start bit are leve
 scheme = "synchroniser"
 from = ["u_core.u_memory_bist.done", "u_core.u_memory_bist.fail", "u_core.u_memory_bist.fail_index"]
 to = ["u_tap.u_status_sync.stage1"]
-reason = "BIST status in clk reaches tck through the six-bit two-flop u_status_sync. done, fail and fail_index are cleared at start, fail and fail_index are set once at the first failing read, and all three then hold until the next start. The TAP loads them into the BIST register only at Capture-DR."
+reason = "BIST status in clk reaches tck through the six-bit two-flop u_status_sync. done, fail and fail_index are cleared at start, fail and fail_index are set once at the first failing read, and done is set one clk cycle after the last read's result, so done never changes on the same edge as the others. All three then hold until the next start. The TAP loads them into the BIST register only at Capture-DR."
 
 # RESETS
 [[crossing]]
@@ -82,6 +82,13 @@ from = ["u_clk_reset_sync.stages[1]", "u_tap.bist_exit_reset"]
 to = ["u_ing_reset_sync.stages"]
 modes = ["func", "bist", "bscan"]
 reason = "The ingress reset follows the clk domain reset (the synchronized rst_n, or the 16-cycle reset when the TAP leaves MBIST) and is released into ing_clk by the two-flop u_ing_reset_sync, so both ends of the ingress FIFO restart together."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.stages[1]", "u_tap.bist_exit_reset"]
+to = ["u_ring_handshake_reset_sync.stages"]
+modes = ["func", "bist", "bscan"]
+reason = "The ring_clk half of the register handshake (req and u_ack_sync) follows the clk domain reset, including the 16-cycle reset when the TAP leaves MBIST, and is released into ring_clk by the two-flop u_ring_handshake_reset_sync. Both halves of the handshake are then cleared together, and the ring_clk half is released after the clk half."
 
 [[crossing]]
 scheme = "other"

@@ -612,6 +612,8 @@ module truckee_ddc_tb;
       "vt15":        limit_ms = 32.0;
       "zero_lag":    limit_ms = 24.0;
       "access":      limit_ms = 5.0;
+      "mbist_exit":  limit_ms = 3.0;
+      "passing_frames": limit_ms = 3.0;
       default:       limit_ms = 1.0;
     endcase
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
@@ -624,6 +626,8 @@ module truckee_ddc_tb;
       "vt15":        bench::test_vt15();
       "zero_lag":    bench::test_zero_lag();
       "access":      bench::test_access();
+      "mbist_exit":  bench::test_mbist_exit();
+      "passing_frames": bench::test_passing_frames();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1089,3 +1089,203 @@
       tap.ops::scan_dr(128'd0, 32, out);
       check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE 0x%08h after the last trst_n", out[31:0]));
     endtask
+
+    // MBIST EXIT DURING A RING ACCESS
+    // The IR leaves MBIST at a swept distance from the last bit of a ring frame, so that the
+    // access completes in the clk domain just before, during or just after the exit reset.
+    // The frame must come back once, done or busy, and what it wrote must be either cleared by
+    // the reset or written after it.
+    static task automatic test_mbist_exit();
+      logic [3:0] captured;
+      logic [1:0] status;
+      logic [31:0] data, probe, previous;
+      logic [15:0] address;
+      realtime called, update_delay, last_bit;
+      int id, kind, group, answered_busy, answered_done;
+      vt = 1'b0;
+      framer.vt = 1'b0;
+      clear_plan();
+      power_up();
+      mapper.enable = 1'b0;
+      tap.ops::idle(1);
+      #200;
+
+      // The new instruction takes effect on the falling edge of tck in Update-IR, half a
+      // period before the scan returns
+      called = $realtime;
+      tap.ops::scan_ir(IR_MBIST, captured);
+      update_delay = $realtime - called - 25.0;
+      answered_busy = 0;
+      answered_done = 0;
+
+      for (int k = 0; k < 48; k++) begin
+        kind = k % 3;
+        group = 3 + k % 20;
+        if (k > 0)
+          tap.ops::scan_ir(IR_MBIST, captured);
+        #500;
+
+        // Probe frame: an ID read, an IRQ_MASK write or the enable of a group
+        case (kind)
+          0: begin
+            address = ID;
+            probe = 32'd0;
+          end
+          1: begin
+            address = IRQ_MASK;
+            previous = 32'h55;
+            probe = {25'd0, k[6:0] | 7'h01} & 32'h7F;
+          end
+          default: begin
+            address = GROUP_CONFIG + group;
+            previous = region_word(1'b0, 2, 64 * group);
+            probe = region_word(1'b1, 2, 64 * group);
+          end
+        endcase
+        if (kind != 0) begin
+          ring.ops::write(address, previous);
+          ring.ops::expect_read(address, 32'hFFFF_FFFF, previous, "register written during MBIST");
+        end
+        id = ring.ops::post(kind == 0 ? OP_READ : OP_WRITE, address, probe);
+
+        // Leave MBIST k * 8.3 ns after the frame's last bit reaches the chip
+        @(posedge master_din);
+        last_bit = $realtime - 2.0 + 64 * ring_period;
+        wait_until(last_bit + k * 8.3 - update_delay);
+        tap.ops::scan_ir(IR_IDCODE, captured);
+
+        ring.ops::collect(id, status, data);
+        if (status == BUSY)
+          answered_busy++;
+        else if (status == DONE)
+          answered_done++;
+        else
+          fail($sformatf("offset %0.1f ns: 0x%04h %s across the MBIST exit answered %b, expected done or busy",
+                         k * 8.3, address, kind == 0 ? "read" : "write", status));
+        if (kind == 0 && status == DONE)
+          check(data == ID_VALUE, $sformatf("offset %0.1f ns: ID read across the MBIST exit returned 0x%08h", k * 8.3, data));
+
+        // After the reset the register holds the reset value or the probe, and the next frame is served
+        #1000;
+        id = ring.ops::post(OP_READ, ID, 32'd0);
+        ring.ops::collect(id, status, data);
+        check(status == DONE && data == ID_VALUE,
+              $sformatf("offset %0.1f ns: first frame after the MBIST exit: status %b data 0x%08h", k * 8.3, status, data));
+        if (kind != 0) begin
+          ring.ops::read(address, data);
+          check(data == 32'd0 || data == probe,
+                $sformatf("offset %0.1f ns: 0x%04h reads 0x%08h after the MBIST exit, expected 0 or 0x%08h (answered %b)",
+                          k * 8.3, address, data, probe, status));
+        end
+      end
+      note($sformatf("accesses across the MBIST exit: %0d done, %0d busy", answered_done, answered_busy));
+      check_irq_status(7'h7F, 7'h00, "after the MBIST exits");
+    endtask
+
+    // FRAMES THAT MUST NOT EXECUTE
+    // Frames for other devices, frames already answered and no-operation frames carry random
+    // addresses and data through the chip between real accesses. Only the real accesses may change
+    // the group and member registers.
+    static task automatic test_passing_frames();
+      logic [31:0] group_value [GROUPS_CHIP];
+      logic [31:0] member_value [GROUPS_CHIP];
+      logic [15:0] addresses [$];
+      logic [31:0] values [$];
+      logic [1:0] status;
+      logic [31:0] data, noise;
+      logic [15:0] address;
+      logic [3:0] hop;
+      logic [1:0] operation, answer;
+      int ids [$];
+      int base, group, passing;
+      vt = 1'b0;
+      framer.vt = 1'b0;
+      clear_plan();
+      power_up();
+
+      // Regions end to end, every group enabled, one member in each even group
+      base = 0;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        group_value[g] = region_word(1'b1, 1 + (g * 3) % 7, base);
+        base += 32 * (1 + (g * 3) % 7);
+        addresses.push_back(GROUP_CONFIG + g);
+        values.push_back(group_value[g]);
+      end
+      write_all(addresses, values);
+      for (int g = 0; g < GROUPS_CHIP; g += 2) begin
+        member_value[g] = {1'b1, 17'd0, g[5:0], 2'd0, 6'd0};
+        ring.ops::write(MEMBER_CONFIG + 7 * g, member_value[g]);
+      end
+      ring.ops::write(IRQ_MASK, 32'h2A);
+
+      passing = 0;
+      for (int round = 0; round < 36; round++) begin
+        ids.delete();
+        for (int f = 0; f < 3; f++) begin
+          case (plan_range(0, 5))
+            0: address = GROUP_CONFIG + plan_range(0, GROUPS_CHIP - 1);
+            1: address = MEMBER_CONFIG + plan_range(0, 251);
+            2: address = CONTROL;
+            3: address = IRQ_STATUS;
+            4: address = IRQ_MASK;
+            default: address = plan_next();
+          endcase
+          noise = plan_next();
+          case (f)
+            0: begin
+              hop = plan_range(1, 15);
+              operation = plan_range(1, 2);
+              answer = 2'b00;
+            end
+            1: begin
+              hop = 4'd0;
+              operation = plan_range(1, 2);
+              answer = plan_range(1, 3);
+            end
+            default: begin
+              hop = 4'd0;
+              operation = plan_range(0, 1) ? 2'b11 : 2'b00;
+              answer = 2'b00;
+            end
+          endcase
+          ids.push_back(ring.ops::post(operation, address, noise, hop, answer));
+          passing++;
+        end
+
+        // One real access: an odd group disabled or enabled again, which walks every region, or a read
+        group = 2 * plan_range(0, GROUPS_CHIP / 2 - 1) + 1;
+        if (round % 2 == 0) begin
+          group_value[group][31] = ~group_value[group][31];
+          ids.push_back(ring.ops::post(OP_WRITE, GROUP_CONFIG + group, group_value[group]));
+        end else
+          ids.push_back(ring.ops::post(OP_READ, GROUP_CONFIG + group, 32'd0));
+        foreach (ids[i]) begin
+          ring.ops::collect(ids[i], status, data);
+          if (i == 3) begin
+            check(status == DONE, $sformatf("round %0d: GROUP_CONFIG %0d access answered %b", round, group, status));
+            if (round % 2 == 1)
+              check(data == group_value[group],
+                    $sformatf("round %0d: GROUP_CONFIG %0d reads 0x%08h, expected 0x%08h", round, group, data, group_value[group]));
+          end
+        end
+      end
+      note($sformatf("%0d frames passed through between 36 real accesses", passing));
+
+      // Every register as the real writes left it
+      addresses.delete();
+      values.delete();
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        addresses.push_back(GROUP_CONFIG + g);
+        values.push_back(group_value[g]);
+      end
+      for (int g = 0; g < GROUPS_CHIP; g += 2) begin
+        addresses.push_back(MEMBER_CONFIG + 7 * g);
+        values.push_back(member_value[g]);
+        addresses.push_back(MEMBER_CONFIG + 7 * g + 1);
+        values.push_back(32'd0);
+      end
+      read_all(addresses, values, "after the passing frames");
+      ring.ops::expect_read(CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL after the passing frames");
+      ring.ops::expect_read(IRQ_MASK, 32'hFFFF_FFFF, 32'h2A, "IRQ_MASK after the passing frames");
+      check_irq_status(7'h7F, 7'h00, "after the passing frames");
+    endtask

@@ -1,4 +1,4 @@
-// Unit testbench for register_ring: forwarding by hop count, reads, writes, busy and the forwarding deadline.
+// Unit testbench for register_ring: forwarding by hop count, reads, writes, busy, the forwarding deadline and a clk-side reset mid-access.
 `timescale 1ns/1ps
 module register_ring_tb;
 
@@ -7,6 +7,7 @@ module register_ring_tb;
   reg         rst_pad_n = 1'b0;
   wire        ring_rst_n;
   reg         rst_n = 1'b0;
+  wire        handshake_rst_n;
   reg         ring_din = 1'b0;
   wire        ring_dout;
   wire        reg_req;
@@ -27,9 +28,18 @@ module register_ring_tb;
     .rst_sync_n(ring_rst_n)
   );
 
+  // The chip releases the ring half of the handshake from the clk domain reset.
+  reset_synchronizer u_handshake_reset_sync (
+    .clk(ring_clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .rst_sync_n(handshake_rst_n)
+  );
+
   register_ring dut (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .handshake_rst_n(handshake_rst_n),
     .line_rst_n(rst_pad_n),
     .ring_din(ring_din),
     .ring_dout(ring_dout),
@@ -78,7 +88,14 @@ module register_ring_tb;
   reg  [15:0] pending_addr;
   reg  [31:0] pending_data;
 
-  always @(posedge clk) begin
+  // Like the register file, the model clears its access and result in reset.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      countdown = -1;
+      reg_ack <= 1'b0;
+      reg_result <= 2'b00;
+      reg_rdata <= 32'd0;
+    end else begin
     reg_ack <= 1'b0;
     if (reg_req) begin
       requests = requests + 1;
@@ -99,6 +116,7 @@ module register_ring_tb;
         end
       end
       reg_ack <= 1'b1;
+    end
     end
   end
 
@@ -188,8 +206,32 @@ module register_ring_tb;
     end
   endfunction
 
+  // A frame that meets the reset is answered done with its data or busy, never with a cleared result.
+  task expect_reset_answer;
+    input integer phase;
+    reg   [63:0]  done_frame;
+    reg   [63:0]  busy_frame;
+    integer       n;
+    begin
+      done_frame = make_frame(4'd0, 2'b01, 16'h0005, 32'hcafef00d, 2'b01);
+      busy_frame = make_frame(4'd0, 2'b01, 16'h0005, 32'h00000000, 2'b10);
+      n = 0;
+      while (!got && n < 200) begin
+        @(posedge ring_clk);
+        n = n + 1;
+      end
+      #2;
+      check(got && (received == done_frame || received == busy_frame), "done or busy across the reset");
+      if (got && received != done_frame && received != busy_frame) begin
+        $display("  phase %0d: got %h", phase, received);
+      end
+      got = 1'b0;
+    end
+  endtask
+
   // SEQUENCE
   integer requests_seen;
+  integer reset_phase;
 
   initial begin
     // A frame in the first ring_clk cycle after rst_n rises
@@ -266,6 +308,34 @@ module register_ring_tb;
     idle(8);
     send(make_frame(4'd0, 2'b01, 16'h0005, 32'h00000000, 2'b00));
     expect_frame(make_frame(4'd0, 2'b01, 16'h0005, 32'hcafef00d, 2'b01), "normal after the late acknowledge");
+    idle(32);
+
+    // A 16-cycle clk-side reset, as on leaving MBIST, in each clk cycle of an
+    // access from the request to past the ring's view of the acknowledge
+    for (reset_phase = 0; reset_phase < 24; reset_phase = reset_phase + 1) begin
+      requests_seen = requests;
+      fork
+        send(make_frame(4'd0, 2'b01, 16'h0005, 32'h00000000, 2'b00));
+        begin
+          wait (reg_req);
+          repeat (reset_phase) @(posedge clk);
+          #1;
+          rst_n = 1'b0;
+          repeat (16) @(posedge clk);
+          #1;
+          rst_n = 1'b1;
+        end
+      join
+      expect_reset_answer(reset_phase);
+      check(requests - requests_seen <= 1, "at most one request per frame across the reset");
+      if (requests - requests_seen > 1) begin
+        $display("  phase %0d: %0d requests", reset_phase, requests - requests_seen);
+      end
+      idle(40);
+      send(make_frame(4'd0, 2'b01, 16'h0005, 32'h00000000, 2'b00));
+      expect_frame(make_frame(4'd0, 2'b01, 16'h0005, 32'hcafef00d, 2'b01), "normal access after the reset");
+      idle(32);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

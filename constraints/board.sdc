@@ -1,7 +1,8 @@
 # BOARD
-# Every output pad drives the board's 10 pF. The pads' own max_capacitance is
-# lower, but their timing tables reach past 10 pF.
-set_load 10.0 [all_outputs]
+# Every output pad drives 9.75 pF of board, which with the pad's own 0.25 pF
+# reaches the 10 pF at which the pads' timing tables end. Their own
+# max_capacitance is lower.
+set_load 9.75 [all_outputs]
 
 # Board edges at the input pads: the framer, oscillator and mapper clocks arrive
 # with 1 ns edges, and every other input is allowed 1.5 ns.

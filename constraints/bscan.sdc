@@ -27,3 +27,15 @@ set_output_delay -clock tck -min 0.0 $functional_outputs
 source constraints/tap.sdc
 source constraints/control.sdc
 source constraints/crossings.sdc
+
+# PAD CROSSINGS INTO THE CORE
+# TCK is asynchronous to ing_clk and clk. In EXTEST the core's own ingress and
+# egress registers still sample the pads that the tester drives on TCK, and
+# their values are never used. Each such path is bounded by the tester's 20 ns
+# plus one period of the capturing clock, without clock latency. crossings.sdc
+# already removes their hold checks.
+set ingress_pads [get_ports {ing_data[*] ing_dp ing_spe ing_v1 ing_v5}]
+set_max_delay [expr {20.0 + $clock_period(ing_clk)}] -ignore_clock_latency \
+  -from $ingress_pads -to [get_clocks ing_clk]
+set_max_delay [expr {20.0 + $clock_period(clk)}] -ignore_clock_latency \
+  -from [get_ports egr_ready] -to $core

@@ -19,3 +19,10 @@ source constraints/test.sdc
 # the repair is kept off its paths through the reset bypass and clock gates.
 set_false_path -from [get_ports test_mode]
 source constraints/crossings.sdc
+
+# SCAN CHAIN BETWEEN INGRESS AND RING
+# The ring_clk scan chain starts at an ingress pad, whose delays name ing_clk,
+# and ing_clk and ring_clk share no functional path. Shift timing between them
+# is signed off in shift mode, where the pads are timed against the scan clock.
+set_false_path -from [get_clocks ing_clk] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -to [get_clocks ing_clk]

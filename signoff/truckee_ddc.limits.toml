@@ -86,9 +86,13 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "*"
-load_ff = 10000                # board load on every output pad
+load_ff = 9750                 # 10 pF at every output pad: 9.75 pF of board and the pad's own 0.25 pF
 
 # GOALS
 [[goal]]
 figure = "bench_throughput_pct" # full STM-4 payload delivered in order
 min = 100
+
+[[goal]]
+figure = "die_area_um2"        # square die of 3,430 um, fixed at RTL freeze (53% utilization)
+max = 11764900

@@ -3,10 +3,10 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/truckee_ddc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/6_final_sealed.gds"
 
@@ -153,4 +153,12 @@ output_ns = [0.0, 16.0]
 
 [[timing.macro_pin]]
 name = ["pad_egr_*/pad", "pad_ring_dout/pad", "pad_tdo/pad", "pad_irq/pad"]
-reason = "the board's 10 pF lies within the output pads' timing tables, which reach 10 pF at the slow corner, though above their Liberty max_capacitance of 2.2 pF"
+reason = "the board's 9.75 pF and the pad's own 0.25 pF reach the 10 pF at which the output pads' timing tables end, above their Liberty max_capacitance of 2.2 pF"
+
+# The egr_clk divider is fed from the clk tree's first branch through its own
+# repeaters, ahead of the other clk registers, so that egr_clk leaves its pad
+# early and egr_ready has more of the clk_div2 cycle. In shift and capture
+# egr_clk is a plain output, whose budget holds with the offset.
+[[timing.offset]]
+name = ["egr_clk_core$_DFF_PN0_"]
+reason = "egr_clk divider clocked early for the egr_ready budget (flow/scripts/clock_tree.tcl); the shift and capture budgets of egr_clk hold with it"

@@ -3,15 +3,18 @@ SHELL := /bin/bash
 
 TOP      := truckee_ddc
 CONFIG   := signoff/$(TOP).toml
-RESULTS  := build/flow/results/ihp-sg13g2/$(TOP)/base
-PLACED   := $(RESULTS)/3_place.odb
+# The flow's run is the base variant; the routed timing ECO writes the eco
+# variant, which is the chip that is finished, checked and handed off.
+BASE     := build/flow/results/ihp-sg13g2/$(TOP)/base
+RESULTS  := build/flow/results/ihp-sg13g2/$(TOP)/eco
+PLACED   := $(BASE)/3_place.odb
 JOBS     ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 include flow/flow.mk
-include mk/gds.mk mk/views.mk mk/checks.mk mk/scan.mk
+include mk/eco.mk mk/gds.mk mk/views.mk mk/checks.mk mk/scan.mk
 include model/murphi/Makefile.model
 
 .PHONY: all test ci bench mutants early check-floorplan check-trunk check-routing-layers signoff clean
@@ -19,7 +22,7 @@ include model/murphi/Makefile.model
 # The routed chip with its seal ring and fill, and the hand-off views
 all: gds-finish views
 
-$(RESULTS)/6_final.gds $(RESULTS)/6_final.odb:
+$(BASE)/6_final.gds $(BASE)/6_final.odb:
 	$(MAKE) flow-final
 
 # CI

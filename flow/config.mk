@@ -19,6 +19,8 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+# Estimates take sign-off's capacitance scale at each corner (slow +12%, fast -12%).
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/layer_rc.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 
 # DIE AND CORE
@@ -90,13 +92,19 @@ export CTS_BUF_DISTANCE    = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/scripts/clock_tree.tcl
 export TREE_SDC_FILE       = $(PROJECT_DIR)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN   = 0.05
+# Margins for what routing and the sign-off extraction still take away
+export SETUP_SLACK_MARGIN  = 0.2
+export HOLD_SLACK_MARGIN   = 0.08
+# Routed parasitics read up to 1.7 times the global-route estimate on long nets.
+export SLEW_MARGIN         = 30
+export CAP_MARGIN          = 30
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
-# Repair at global route would spend its passes on irq, whose miss is in its
-# constraint, so timing is repaired once, after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and timing are repaired again on global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Decap cells fill the rows before detailed routing (AFil.g2, decoupling).
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/decap_fill.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

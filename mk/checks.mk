@@ -2,7 +2,8 @@
 # Targets that signoff does not judge. Each reads what a flow or sign-off run
 # left behind and fails when that is missing.
 CHECKS_DIR   ?= build/checks
-CHECKS_BASE  ?= build/flow/results/ihp-sg13g2/truckee_ddc/base
+CHECKS_BASE  ?= build/flow/results/ihp-sg13g2/truckee_ddc/eco
+CHECKS_PLACED ?= build/flow/results/ihp-sg13g2/truckee_ddc/base/3_place.odb
 SIGNOFF_OUT  ?= build/signoff/truckee_ddc
 FINAL_ODB    ?= $(CHECKS_BASE)/6_final.odb
 TECH_LEF     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -13,7 +14,7 @@ IR_SUPPLY_V ?= 1.20
 
 # The core is sized for the specification's 53%, so the placed design may not
 # exceed it. Below 50% the core would be larger than the logic needs.
-UTILIZATION_ODB ?= $(CHECKS_BASE)/3_place.odb
+UTILIZATION_ODB ?= $(CHECKS_PLACED)
 UTILIZATION_MIN ?= 50
 UTILIZATION_MAX ?= 53
 
@@ -24,7 +25,8 @@ checks: check-supply-em report-ir report-utilization
 check-supply-em:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON_EXE) scripts/check_supply_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --lef $(TECH_LEF) \
-	  --scale 1.25 --derate 0.6 --report $(CHECKS_DIR)/supply_em.txt
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --supply $(IR_SUPPLY_V) --scale 1.25 --derate 0.6 --report $(CHECKS_DIR)/supply_em.txt
 
 report-ir:
 	mkdir -p $(CHECKS_DIR)

@@ -1,10 +1,11 @@
 # SCAN, RESET AND BOUNDARY-SCAN SIMULATIONS
-SCAN_RESULTS ?= $(if $(RESULTS),$(RESULTS),build/flow/results/ihp-sg13g2/truckee_ddc/base)
-SCAN_CHAINS  ?= $(SCAN_RESULTS)/scan_chains.json
-# The latest database of the flow, from placement on, since chains are
-# stitched during placement.
-SCAN_DB      ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts,$(SCAN_RESULTS)/$(stage).odb)) \
-                $(SCAN_RESULTS)/3_place.odb)
+SCAN_BASE    ?= build/flow/results/ihp-sg13g2/truckee_ddc/base
+SCAN_ECO     ?= build/flow/results/ihp-sg13g2/truckee_ddc/eco
+SCAN_CHAINS  ?= $(SCAN_BASE)/scan_chains.json
+# The latest database, from placement on, since chains are stitched during
+# placement. The ECO keeps every chain's order.
+SCAN_DB      ?= $(firstword $(wildcard $(SCAN_ECO)/6_final.odb \
+                $(foreach stage,6_final 5_route 4_cts,$(SCAN_BASE)/$(stage).odb)) $(SCAN_BASE)/3_place.odb)
 SCAN_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: scan-sim scan-sim-test scan-sim-spoils reset-xcheck reset-xcheck-spoils extest-sim extest-rtl extest-sim-spoils

@@ -226,6 +226,76 @@ foreach net [lmap name {egr_ready_clock_0 egr_ready_clock_1 egr_ready_clock_2} {
 global_connect
 puts "clock tree: [$ready_register getName] clocked through three buffers"
 
+# SCATTERED LEAVES
+# The ring_clk and tck trees reach few registers spread over the die, and the
+# tree builder leaves leaf nets of six sinks up to 1.2 mm across, whose clock
+# pins then miss the 150 ps slew limit at typical. The sinks of such a net are
+# grouped in 200 um tiles, and each tile apart from the driver's gets a buffer
+# of its own. Both clocks are slow (40 and 50 ns), so the added stage costs
+# nothing at their ports.
+proc split_leaf {net} {
+  global tree_block tree_dbu
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } else { lappend sinks $iterm }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} { return 0 }
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ne "CLK"} { return 0 }
+  }
+  set tile [expr {200.0 * $tree_dbu}]
+  lassign [$driver getLocation] driver_x driver_y
+  set home [list [expr {int($driver_x / $tile)}] [expr {int($driver_y / $tile)}]]
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set groups {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    dict lappend groups [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $iterm
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($tree_dbu)}]
+  if {$span < 400.0} { return 0 }
+  set added 0
+  dict for {key members} $groups {
+    if {$key eq $home} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set name "[$net getName]_tile_$added"
+    set output [add_buffer ${name}_buffer sg13g2_buf_4 $name \
+      [expr {$sum_x / double($count) / $tree_dbu}] [expr {$sum_y / double($count) / $tree_dbu}] $net]
+    $output setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr added
+  }
+  return $added
+}
+
+set leaf_buffers 0
+set leaf_nets 0
+foreach net [$tree_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {![regexp {ring_clk|tck|^u_boundary/|^u_register_ring/|^u_tap/} [$net getName]]} continue
+  set added [split_leaf $net]
+  if {$added} {
+    incr leaf_nets
+    incr leaf_buffers $added
+  }
+}
+global_connect
+puts "clock tree: $leaf_nets scattered leaf nets split by $leaf_buffers buffers"
+
 # REPAIR
 # Setup and hold are repaired at both corners, then the new cells are legalized.
 # With both corners in one session the forwarded egr_clk takes its latency from

@@ -1,8 +1,7 @@
-# Timing ECO on the routed chip: setup and hold are repaired against the
-# sign-off parasitics of both corners, the changed nets are routed again and the
-# rows are filled. Run from the project's root with ECO_INPUT (the routed
-# database), ECO_GUIDES (the flow's route.guide), ECO_SPEF_DIR (a sign-off run's
-# parasitics folder), ECO_OUTPUT and ECO_THREADS.
+# Routed timing ECO against sign-off's own parasitics of both corners. Reads
+# ECO_INPUT (the routed database), ECO_GUIDES (its route.guide), ECO_SPEF_DIR (a
+# sign-off parasitics folder) and ECO_THREADS, and writes ECO_OUTPUT with the
+# flow's SDC beside it.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set_thread_count $::env(ECO_THREADS)
@@ -23,22 +22,24 @@ foreach {corner stdcell io sram_suffix} [list \
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set ::env(PLATFORM_DIR) $platform
+source flow/scripts/layer_rc.tcl
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set_dont_use {sg13g2_IOPad* sg13g2_antenna* sg13g2_fill* sg13g2_decap* sg13g2_sighold sg13g2_lgcp* sg13g2_slgcp*}
 
-puts "eco: before repair"
+puts "eco: before repair, sign-off parasitics"
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 
 # CONNECTIONS BEFORE
 # Nets whose pins change are routed again, so each net's pins are noted first.
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient] [[$iterm getInst] getMaster]
   }]]
 }
 set pins_before {}
@@ -46,27 +47,62 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
+set placed_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
 
 # REPAIR
-# The routing layers and track adjustments are the flow's.
+# The routing layers and track adjustments are the flow's. Decap and fill cells
+# make room for the new cells and come back afterwards.
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/scripts/global_route.tcl
 read_guides $::env(ECO_GUIDES)
 remove_fillers
 global_route -start_incremental
+
 # With both corners in one session the forwarded egr_clk takes the slow
-# corner's latency at the fast one too, so the egress ports stay out of the
-# repair, as in the tree stage (flow/scripts/clock_tree.tcl).
+# corner's latency at the fast one too, so the budgets against egr_clk stay out
+# of the repair, as in the tree stage (flow/scripts/clock_tree.tcl). The egress
+# outputs are held instead to the capture mode's strobe at the next clk edge
+# (capture.sdc), the tightest of their budgets.
 set egress_outputs [get_ports {egr_data[*] egr_tag[*] egr_par egr_valid}]
-set egress_ready [get_ports egr_ready]
-set_false_path -to $egress_outputs
-set_false_path -from $egress_ready
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations -skip_buffer_removal -skip_gate_cloning
-sta::unset_path_exceptions -to $egress_outputs
-sta::unset_path_exceptions -from $egress_ready
+set_false_path -to [get_clocks egr_clk]
+set_false_path -from [get_clocks egr_clk]
+set_output_delay -clock clk -max 0.0 -add_delay $egress_outputs
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -skip_buffer_removal -skip_gate_cloning
+
+# BOUNDARY SCAN HOLD
+# In EXTEST the tester drives the functional inputs on TCK (bscan.sdc), and the
+# boundary cells capture them on TCK with a true hold check. Those delays are
+# added for a last hold repair. The flow's placement leaves them out, since the
+# timing-driven placer's rebuffering stops on an assertion with them.
+set tester_inputs [get_ports {ing_data[*] ing_dp ing_spe ing_v1 ing_v5 egr_ready ring_din}]
+set_input_delay -clock tck -max 20.0 -add_delay $tester_inputs
+set_input_delay -clock tck -min 0.0 -add_delay $tester_inputs
+set_false_path -setup -from [get_clocks tck] -to [get_clocks {clk clk_div2 ing_clk ring_clk}]
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -skip_buffer_removal -skip_gate_cloning
+
+# Only new and resized cells move. Repair may have removed some of the others,
+# so they are found again by name.
+set locked {}
+dict for {name master} $placed_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
@@ -81,9 +117,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc build/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+source flow/scripts/decap_fill.tcl
+detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
 repair_antennas
-detailed_route -output_drc build/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
 check_antennas
 
 # FILL

@@ -133,6 +133,52 @@ proc via_array {swire name overlap} {
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
+# The widest stretch of the overlap clear of TopVia2 arrays already there, such
+# as those of a core strap that meets the ring under the pad strap. Cuts of two
+# arrays that overlap break the TopVia2 width and spacing rules.
+proc clear_of_vias {overlap side} {
+  global strap_block strap_dbu
+  lassign $overlap x0 y0 x1 y1
+  set across [expr {$side in {south north}}]
+  set low [expr {$across ? $x0 : $y0}]
+  set high [expr {$across ? $x1 : $y1}]
+  set spacing [expr {round(2.0 * $strap_dbu)}]
+  set blocked {}
+  foreach net {VDD VSS} {
+    foreach swire [[$strap_block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || $via eq ""} { set via [$box getTechVia] }
+        if {$via eq "NULL" || $via eq ""} continue
+        if {[[$via getBottomLayer] getName] ne "TopMetal1"} continue
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {$across} {
+          lappend blocked [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        } else {
+          lappend blocked [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+        }
+      }
+    }
+  }
+  set best {}
+  set start $low
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span block_low block_high
+    if {$block_low > $start && ($best eq "" || $block_low - $start > [lindex $best 1] - [lindex $best 0])} {
+      set best [list $start [expr {min($block_low, $high)}]]
+    }
+    set start [expr {max($start, $block_high)}]
+  }
+  if {$high > $start && ($best eq "" || $high - $start > [lindex $best 1] - [lindex $best 0])} {
+    set best [list $start $high]
+  }
+  if {$best eq ""} { return "" }
+  lassign $best low high
+  if {$high - $low < round(3.0 * $strap_dbu)} { return "" }
+  return [expr {$across ? [list $low $y0 $high $y1] : [list $x0 $low $x1 $high]}]
+}
+
 set made 0
 foreach inst [$strap_block getInsts] {
   set master [[$inst getMaster] getName]
@@ -167,8 +213,12 @@ foreach inst [$strap_block getInsts] {
   if {$net eq "VSS"} {
     lassign $rect x0 y0 x1 y1
     lassign $ring rx0 ry0 rx1 ry1
-    via_array $swire "pad_strap_via_[$inst getName]" \
-      [list [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]]
+    set overlap [clear_of_vias \
+      [list [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]] $side]
+    if {$overlap eq ""} {
+      error "pad straps: no room for vias at [$inst getName]"
+    }
+    via_array $swire "pad_strap_via_[$inst getName]" $overlap
   }
   incr made
 }

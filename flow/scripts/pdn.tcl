@@ -21,6 +21,10 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} -widths 10.0 -spacings 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.0 -offset 20.0 \
   -extend_to_core_ring
+# TopMetal2 straps run east to west across the core. Without them the lateral
+# current between TopMetal1 straps flows in the Metal1 followpins, which then
+# exceed their electromigration limit beside the SRAM columns.
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 50.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

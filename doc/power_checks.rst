@@ -3,14 +3,14 @@ Power, IR and electromigration checks
 
 The core supplies VDD and VSS enter through six pad pairs, run around the core
 on the TopMetal2 ring and reach the rows over TopMetal1 straps and Metal1
-followpins, and the SRAMs over Metal5 straps (doc/floorplan.rst, Power grid).
-Sign-off computes the power of the final netlist on the testbench's workload,
-solves the static drop of each supply net at that power and writes the result
-of each net to ``ir/NET.current.csv`` (every segment and via, in amperes) and
-``ir/NET.voltage.csv`` (every instance supply pin, in volts). It judges the drop
-against ``ir_drop_pct``, 1.6% of the analysed corner's supply, and judges no
-current density. The specification asks for more than that, so we keep four
-checks of our own. Each fails on a missing or unreadable input.
+followpins, and the SRAMs over Metal5 straps (Floorplan and power grid, Power
+grid). Sign-off computes the power of the final netlist on the testbench's
+workload, solves the static drop of each supply net at that power and writes
+the result of each net to ``ir/NET.current.csv`` (every resistor of the net, in
+amperes) and ``ir/NET.voltage.csv`` (every instance supply pin, in volts). It
+judges the drop against ``ir_drop_pct``, 1.6% of the analysed corner's supply,
+and judges no current density. The specification asks for more than that, so
+we keep four checks of our own. Each fails on a missing or unreadable input.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,9 @@ checks of our own. Each fails on a missing or unreadable input.
    * - Every supply wire, via and pad connection within 60% of the LEF DC limit
        at 1.25 times the workload current
      - scripts/check_supply_em.py, ``make check-supply-em``
-     - sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, the routed
-       database, the kit's technology LEF
+     - sign-off's ``ir/VDD.current.csv``, ``ir/VSS.current.csv``,
+       ``power/instances.tsv`` and ``report.json``, the routed database, the
+       kit's technology LEF
      - tests/em_check.sh
    * - Static drop at most 2% per rail at 1.25 times the workload power
      - scripts/report_ir_per_rail.py, ``make report-ir``
@@ -36,12 +37,14 @@ checks of our own. Each fails on a missing or unreadable input.
      - tests/utilization_check.sh
    * - Drop with the memory-BIST activity, beside the workload's (review R10)
      - scripts/ir_bist.sh, ``make ir-bist``
-     - the routed database, through a second sign-off power configuration
+     - the routed database and the zero_lag bench log, through a second
+       sign-off power configuration
      - tests/ir_bist_check.sh
 
 ``make test-checks`` runs the four tests. Each feeds its check spoilt copies of
 a small hand-made input (tests/data) and expects a failure with the stated
-reason, and feeds it the good input and expects a pass.
+reason, and feeds it the good input and expects a pass. Every report names the
+checkout's commit and the sign-off output it read.
 
 The 1.25 factor
 ---------------
@@ -58,29 +61,62 @@ Supply electromigration
 -----------------------
 
 The current tables give node coordinates and layers, not widths, so the check
-reads the supply shapes of VDD and VSS from the routed database: special wires,
-via arrays with their cut counts, and the supply pins of placed instances, as
-the drop analysis itself sees them.
+reads the supply shapes of VDD and VSS from the routed database as the drop
+analysis sees them. It keeps two kinds apart.
 
-- A row on one layer is a wire. Its width is the metal across the flow, taken
-  at a quarter, half and three quarters of its length, and the narrowest of the
-  three is used. Shapes that run along the flow are taken first, so that a pin
-  stub or a crossing strap at a junction does not widen the wire.
+- The chip's own wiring is every special wire (rings, straps, followpins, pad
+  straps), every via array with its cut count, the SRAM and pad pins and the
+  block pins on the bond pads.
+- Standard-cell supply pins are kept with their instance and master. A cell's
+  VDD or VSS pin is the bar that lies on the followpin plus stubs of 0.16 to
+  0.35 um that reach into the cell.
+
+Each row of a table is then placed by geometry.
+
+- A row on one layer whose quarter, half and three-quarter points all lie on
+  the chip's wiring is a grid segment. Its width is the metal across the flow
+  at those points, and the narrowest of the three is used. Shapes that run
+  along the flow are taken first, so that a pin stub or a crossing strap at a
+  junction does not widen the wire.
+- A row that leaves the wiring but lies wholly inside the supply pins of
+  standard cells (one cell, or two whose stubs meet across a rail) is an in-pin
+  piece. Its width comes from those pins alone.
+- Any other row is judged as a grid segment over both kinds of shape, and a row
+  on no supply shape fails the check.
 - A row between neighbouring layers is a via. The analysis merges nodes closer
-  than about 2 um, so one via array can give many rows and a row can be moved off
-  its own cut. The check sums the rows that fall on each via array and divides
-  by the array's cut count. A row that falls on two arrays is charged to both.
-- The limit is ``DCCURRENTDENSITY AVERAGE`` of the layer, per um of width on a
-  routing layer and per cut on a cut layer, times 0.6. A layer that carries
-  current and has no limit, a limit given as a table, a row that cannot be read,
-  a column set other than the drop analysis's own, and a row that lies on no
-  supply shape all fail the check.
-- Pad connections are the TopMetal2 straps of the VDD pads and the TopMetal1
-  straps and TopVia2 arrays of the VSS pads, so they are judged as wires and
-  vias like the rest of the grid.
+  than about 2 um, so one via array can give many rows and a row can be moved
+  off its own cut. The check sums the rows that fall on each via array and
+  divides by the array's cut count. A row that falls on two arrays is charged
+  to both.
 
-The check prints the five worst segments of each layer with their share of the
-derated limit and writes them to ``build/checks/supply_em.txt``.
+The limit is ``DCCURRENTDENSITY AVERAGE`` of the layer, per um of width on a
+routing layer and per cut on a cut layer, times 0.6. A layer that carries
+current and has no limit, a limit given as a table, a row that cannot be read
+and a column set other than the drop analysis's own all fail the check.
+
+In-pin pieces are listed and not judged. The analysis ties one terminal on
+every pin rectangle of an instance to that instance's node through a 1 mOhm
+connection that is not written to the table. Rail current therefore crosses
+from the bar to the stubs through that tie and comes back up the stubs, which
+in silicon carry only the cell's own current. The check prints the worst
+in-pin piece of each net and a list by master of the cells whose pieces are
+over. The list compares each cell's own current (``power/instances.tsv``
+divided by the corner's supply, times 1.25) with the piece's limit. A cell
+whose own current is above it must be sized up or split, and the rest only
+carry rail current.
+
+Each supply pad's current is what leaves its bond-pad block pin, summed over
+the rows that cross the pin's edge. Its limit is that of the pad strap where it
+leaves the pad cell (strap width across the current times the derated density).
+A strap on another layer than the metal it lands on also counts the via arrays
+on it, outside the pad, and the smaller of the two is the limit.
+
+The check passes only when every grid segment, via array and pad is within its
+limit and every row was placed. It prints the worst five segments of each
+layer, the pads, the in-pin summary and the count of segments checked to
+``build/checks/supply_em.txt``. With ``--signoff-report`` it also compares the
+database's SHA-256 with the one that sign-off recorded and fails when they
+differ, since the tables then belong to another layout.
 
 Derated limits:
 
@@ -96,6 +132,9 @@ TopVia2       10 mA per cut      6.0 mA per cut
 TopMetal2     16 mA/um           9.6 mA/um
 ============  =================  ==============
 
+A 0.44 um followpin is therefore held to 0.264 mA and a 0.26 um pin stub to
+0.156 mA at 1.25 times the workload.
+
 IR drop per rail
 ----------------
 
@@ -105,7 +144,11 @@ VDD, the highest on VSS), scales it by 1.25, and prints it beside sign-off's
 ``ir_drop_mv`` and ``ir_drop_pct``. A rail over 2% fails. Sign-off's worst node
 can lie on a strap rather than a pin, so its figure may be slightly above both
 rails, and the report notes when a pin is worse than sign-off's figure, which
-means the inputs come from different runs.
+means the inputs come from different runs. The heading names the sign-off
+output, the run that gave the activity and the checkout's commit. SRAM power
+comes from the kit's typical Liberty, so the report marks the SRAM share of the
+power as an estimate, and an SRAM pin (``VDD!``, ``VDDARRAY!``, ``VSS!``) is
+marked when it is the worst pin of a rail.
 
 Utilization
 -----------
@@ -122,38 +165,62 @@ Sign-off takes its activity from one testbench run on the final netlist, named
 by ``[power] workload``, optionally within a window (``from_ns``, ``to_ns``).
 The zero_lag run starts the MBIST instruction in traffic, so the BIST activity
 needs no new bench run, only a second power configuration. ``make ir-bist``
-writes it under ``build/checks/ir_bist``: it includes signoff/truckee_ddc.toml,
-names the zero_lag run, the ``bist`` mode and the window, and runs sign-off's
-power and ir checks alone into a folder of its own. The IR report per rail then
-runs on that output, and a table sets power and drop beside the workload's.
+writes it under ``build/checks/ir_bist``. The configuration includes
+signoff/truckee_ddc.toml, names the zero_lag run, the ``bist`` mode and the
+window, and runs sign-off's power and ir checks alone into a folder of its
+own. The IR report per rail then runs on that output, and a table sets power
+and drop beside the workload's.
 
-The window is taken from the RTL run. BIST reports done at 10,391.7 us after
-1,012 us of polling, and March C- takes ten cycles a word, 994 us for the
-thirteen SRAMs. The default window is 9,385 to 10,370 us. One SRAM's span can
-be given instead (``BIST_FROM_NS``, ``BIST_TO_NS``) to see that macro's own hot
-spot, for example 9,529 to 9,628 us for the first bank. A bench change that
-moves the MBIST start moves the window too. A bench that printed the start and
-end as figures could name them in place of the times.
+The window comes from the bench log of that run. The bench prints
+``BIST register 0x02 after N us`` when it sees BIST done, so the start is that
+line's time less N. March C- takes ten cycles a word and tests the SRAMs one
+after another in ``bist_en`` order (context, staging lo and hi, banks 0 to 7,
+transposer lo and hi), 102,400 cycles or 994 us in all at 9.708 ns. The window
+keeps 5 us clear of each end. ``BIST_MEMORY=N`` narrows it to SRAM N's own
+span, and ``BIST_FROM_NS`` with ``BIST_TO_NS`` sets it by hand.
 
-Status
-------
+Note that the kit's SRAM Liberty conditions the BIST clock's internal power on
+``A_BIST_MEN`` alone, while the macro only uses its BIST port when
+``A_BIST_EN`` is high. Our BIST drives one ``bist_men`` to every SRAM and
+selects the SRAM under test with ``bist_en``, so sign-off counts every SRAM as
+accessed in every BIST cycle. The SRAM power of a BIST window is then about
+thirteen times the real one, and narrowing the window to one SRAM does not
+change it.
 
-No full sign-off run has produced current or voltage tables yet, so the EM
-check and the IR report have run only on the test inputs, and ``make ir-bist``
-waits for the routed database. To see that the EM check reads the drop
-analysis's own tables, we ran ``analyze_power_grid`` ourselves on the placed
-database, with a made-up activity of 0.2 on every net. The check placed all
-of their 938,000 rows on the grid's shapes in under two minutes. Those currents
-are not results and are not quoted here.
+Results on run pass3
+--------------------
 
-Utilization of the placed database (``make report-utilization``):
+The EM check on pass3 fails. Every layer of the grid above Metal1, every via
+and every pad is within its limit. The misses are all on Metal1.
 
-=========================  ===============================
-Figure                     3_place.odb
-=========================  ===============================
-Standard cells             1,124,119 um2 in 69,467 cells
-SRAMs                      2,755,505 um2 in 13
-Core                       7,333,478 um2
-Cells and SRAMs over core  52.90%
-Cells over free core       24.55%
-=========================  ===============================
+=====================  ===============  ==========  =======================================
+Net and kind           Pieces checked   Over        Worst at 1.25 times
+=====================  ===============  ==========  =======================================
+VDD followpins         466,914          153         156.7%, 0.414 mA, rail at y 1946.70
+VSS followpins         447,879          692         231.2%, 0.610 mA, rail at y 1942.92
+VDD in cell pins       49,368           61 listed   262.7%, 0.410 mA in a nor2b_1 stub
+VSS in cell pins       38,473           66 listed   279.0%, 0.435 mA in a nand2_1 stub
+Worst other layer      (all)            0           VSS Metal5 77.0%, VSS TopVia1 69.4%
+Worst pad              12 pads          0           pad_vdd_north2, 61.3 mA of 624 mA
+=====================  ===============  ==========  =======================================
+
+The followpin misses lie in rows beside the SRAMs, from x 1,033 to 1,380 um
+around the west column's inner edge (1,245 um) and from x 2,181 to 2,277 um at
+the east column's (2,185 um). The VSS and VDD stacks are 100 um apart on each
+rail. There the rails carry current sideways from the logic region to the
+straps that are tied to the SRAM grid. On the worst VSS rail the straps at
+x 1,180 and 1,280 um differ by about 2 mV, and the rail carries 0.47 mA at the
+workload, so the row conducts as about 4.3 Ohm per 100 um. The 0.44 um
+followpin alone is 31 Ohm, and the rest is the analysis's pin ties through the
+flip-flops and wide cells along the row. The local load of any 100 um span
+between stacks is at most 0.20 mA at 1.25 times. Every over-limit in-pin piece
+belongs to a cell that draws at most 0.03 mA of its own at 1.25 times, so no
+cell needs sizing. The run record of this check gives the ten worst pieces.
+
+Per-rail drop at 1.25 times the workload is 19.09 mV (1.59%) on VDD and
+20.64 mV (1.72%) on VSS, within 2%.
+
+The BIST window on pass3 (9,793 to 10,777 us of the zero_lag run) drew
+203.2 mW, 79.5 mW of it in the SRAMs against 8.2 mW in the workload. Its drop
+is 20.8 mV (1.736%), over sign-off's 1.6%. By the Liberty note above, the SRAM
+share is an overestimate and the true BIST power is nearer 131 mW (estimate).

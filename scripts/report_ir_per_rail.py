@@ -4,6 +4,7 @@ import csv
 import json
 import math
 import os
+import subprocess
 import sys
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -36,7 +37,28 @@ def signoff_figures(path):
         values[name] = float(value)
     items = [f"{item.get('status', '?')} {item.get('name', '?')}: {item.get('text', '')}"
              for item in check.get("items", []) if isinstance(item, dict)]
-    return values, check.get("status", "not run"), items
+    power = report.get("checks", {}).get("power", {})
+    workload = [item.get("text", "") for item in power.get("items", [])
+                if isinstance(item, dict) and item.get("name") == "total"] if isinstance(power, dict) else []
+    macro_mw = figures.get("macro_power_mw")
+    if isinstance(macro_mw, dict):
+        macro_mw = macro_mw.get("value")
+    origin = {"name": report.get("name", "unknown"), "version": report.get("version", "unknown"),
+              "verdict": report.get("verdict", "unknown"), "workload": workload[0] if workload else None,
+              "macro_mw": macro_mw if isinstance(macro_mw, (int, float)) else None}
+    return values, check.get("status", "not run"), items, origin
+
+
+def checkout_commit():
+    top = os.path.dirname(os.path.abspath(__file__))
+    try:
+        commit = subprocess.run(["git", "-C", top, "rev-parse", "--short", "HEAD"],
+                                capture_output=True, text=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", top, "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True).stdout.strip()
+    except OSError:
+        return "unknown (no git)"
+    return f"{commit or 'unknown'}{', with local changes' if changed else ''}"
 
 
 # Worst pin of one rail: the lowest voltage on a supply, the highest on a ground.
@@ -60,7 +82,9 @@ def worst_pin(path, ground):
                 raise CheckError(f"{path}:{number}: unreadable row {','.join(row)}")
             key = voltage if ground else -voltage
             if worst is None or key > worst[0]:
-                worst = (key, voltage, f"{row[0]}/{row[1]} at ({x:.2f}, {y:.2f}) on {row[2]}")
+                # The SRAMs' supply pins end in "!" (VDD!, VDDARRAY!, VSS!).
+                sram = " (SRAM pin)" if row[1].endswith("!") else ""
+                worst = (key, voltage, f"{row[0]}/{row[1]}{sram} at ({x:.2f}, {y:.2f}) on {row[2]}")
     if worst is None:
         raise CheckError(f"{path} holds no rows")
     return worst[1], worst[2]
@@ -75,13 +99,14 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2, help="supply of the analysed corner, V")
     parser.add_argument("--scale", type=float, default=1.25, help="power factor over the workload")
     parser.add_argument("--limit-pct", type=float, default=2.0, help="limit per rail at the scaled power")
+    parser.add_argument("--run", help="what the sign-off output was run on, for the report's heading")
     parser.add_argument("--report", default="build/checks/ir_per_rail.txt")
     arguments = parser.parse_args()
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     lines = []
     try:
-        figures, status, items = signoff_figures(arguments.report_json)
+        figures, status, items, origin = signoff_figures(arguments.report_json)
         rails = []
         for net, ground in ((arguments.power, False), (arguments.ground, True)):
             voltage, place = worst_pin(os.path.join(arguments.ir, f"{net}.voltage.csv"), ground)
@@ -99,6 +124,16 @@ def main():
     # 1.25 times the power is 1.25 times the drop at the workload.
     lines.append(f"Static IR per rail at {arguments.scale} times the workload power, "
                  f"supply {arguments.supply:.3f} V, limit {arguments.limit_pct}% per rail")
+    lines.append(f"Sign-off output: {os.path.dirname(os.path.abspath(arguments.report_json))} ({origin['name']}, "
+                 f"signoff {origin['version']}, verdict {origin['verdict']})")
+    lines.append(f"Run: {arguments.run or origin['workload'] or 'not named in the report'}")
+    lines.append(f"Checkout: commit {checkout_commit()}")
+    if origin["macro_mw"] is not None:
+        lines.append(f"SRAM power {origin['macro_mw']:.2f} mW comes from the kit's typical Liberty of the "
+                     "RM_IHPSG13 macros, so every drop that it feeds is an estimate.")
+    else:
+        lines.append("SRAM power is not given in the report; where SRAMs draw current the drop rests on "
+                     "the kit's typical Liberty and is an estimate.")
     lines.append(f"The drop at the workload is scaled by {arguments.scale}: drop and current are linear in the grid.")
     lines.append("")
     lines.append(f"{'rail':6s} {'workload mV':>12s} {'scaled mV':>10s} {'scaled %':>9s}  worst pin")

@@ -2,7 +2,8 @@
 # The supply EM check must pass the hand-made grid in tests/data and fail on each
 # spoilt copy of it, with the reason it gives for that copy. In the junction case
 # a rail segment beside a cell's pin stub carries 118% of the rail's derated
-# limit, which the stub must not hide.
+# limit, which the stub must not hide. A piece inside a cell's own pin is listed
+# and not judged, but it must never hide a rail piece that is over.
 cd "$(dirname "$0")/.."
 python=${PYTHON_EXE:-python3}
 lef=${TECH_LEF:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
@@ -33,6 +34,26 @@ make_case off_shape
 echo "Metal5,30.0000,120.0000,Metal5,60.0000,120.0000,1.000e-04" >> "$folder/off_shape/VDD.current.csv"
 make_case extra_net
 head -2 tests/data/em/VDD.current.csv > "$folder/extra_net/IOVDD.current.csv"
+make_case rail_over
+echo "Metal1,100.0000,150.0000,Metal1,140.0000,150.0000,3.000e-04" >> "$folder/rail_over/VDD.current.csv"
+make_case in_pin_only
+sed -i 's/^\(Metal1,30.2000,150.0000,Metal1,30.2000,149.4000\),1.000e-04$/\1,3.000e-04/' "$folder/in_pin_only/VDD.current.csv"
+make_case in_pin_and_rail
+sed -i 's/^\(Metal1,30.2000,150.0000,Metal1,30.2000,149.4000\),1.000e-04$/\1,3.000e-04/' "$folder/in_pin_and_rail/VDD.current.csv"
+echo "Metal1,100.0000,150.0000,Metal1,140.0000,150.0000,3.000e-04" >> "$folder/in_pin_and_rail/VDD.current.csv"
+make_case narrow_grid
+sed -i 's/^\(Metal1,60.1300,150.2200,Metal1,60.1300,150.7000\),1.000e-04$/\1,2.000e-04/' "$folder/narrow_grid/VDD.current.csv"
+make_case pad_over
+sed -i 's/^\(TopMetal2,135.0000,-80.0000,TopMetal2,135.0000,-40.0000\),3.800e-02$/\1,1.000e-01/' "$folder/pad_over/VSS.current.csv"
+grep -v '^B ' tests/data/em_shapes.txt > "$folder/no_pad_shapes.txt"
+sed 's/\t1.0001e-05$/\t3.0e-04/' tests/data/em_instances.tsv > "$folder/big_cell.tsv"
+sed '1s/total_w/total/' tests/data/em_instances.tsv > "$folder/bad_instances.tsv"
+echo "not a database" > "$folder/routed.odb"
+digest=$(sha256sum "$folder/routed.odb" | cut -d' ' -f1)
+printf '{"name": "truckee_ddc", "version": "test", "verdict": "PARTIAL", "inputs": {"base/6_final.odb": "%s"}}\n' \
+  "$digest" > "$folder/same_report.json"
+printf '{"name": "truckee_ddc", "version": "test", "verdict": "PARTIAL", "inputs": {"base/6_final.odb": "%s"}}\n' \
+  "$(printf '0%.0s' $(seq 64))" > "$folder/other_report.json"
 make_case no_limit
 awk '/^LAYER TopVia1/ { inside = 1 } /^END TopVia1/ { inside = 0 }
      !(inside && /DCCURRENTDENSITY/)' "$lef" > "$folder/no_limit/tech.lef"
@@ -40,7 +61,8 @@ awk '/^LAYER TopVia1/ { inside = 1 } /^END TopVia1/ { inside = 0 }
 run() {
   local name=$1 expected=$2 status=$3
   shift 3
-  "$python" scripts/check_supply_em.py --shapes tests/data/em_shapes.txt --report "$folder/$name.txt" "$@" \
+  "$python" scripts/check_supply_em.py --shapes tests/data/em_shapes.txt --instances tests/data/em_instances.tsv \
+    --report "$folder/$name.txt" "$@" \
     > "$folder/$name.log" 2>&1
   local result=$?
   if [ $result -eq "$status" ] && grep -q -- "$expected" "$folder/$name.log"; then
@@ -57,6 +79,19 @@ failed=0
 run good "PASS supply EM" 0 --ir tests/data/em --lef "$lef"
 run over "1 segments over the derated limit" 1 --ir "$folder/over" --lef "$lef"
 run junction "1 segments over the derated limit" 1 --ir "$folder/junction" --lef "$lef"
+run rail_over "1 segments over the derated limit, 0 inside cell pins" 1 --ir "$folder/rail_over" --lef "$lef"
+run in_pin_only "0 segments over the derated limit, 1 inside cell pins" 0 --ir "$folder/in_pin_only" --lef "$lef"
+run in_pin_and_rail "1 segments over the derated limit, 1 inside cell pins" 1 --ir "$folder/in_pin_and_rail" --lef "$lef"
+run narrow_grid "1 segments over the derated limit, 0 inside cell pins" 1 --ir "$folder/narrow_grid" --lef "$lef"
+run pad_over "pad_vss_south1 .* OVER" 1 --ir "$folder/pad_over" --lef "$lef"
+run big_cell "sg13g2_buf_2  *1  *1 " 0 --ir "$folder/in_pin_only" --lef "$lef" --instances "$folder/big_cell.tsv"
+run bad_instances "bad_instances.tsv has columns" 1 \
+  --ir tests/data/em --lef "$lef" --instances "$folder/bad_instances.tsv"
+run same_database "the one that sign-off analysed" 0 --ir tests/data/em --lef "$lef" --odb "$folder/routed.odb" \
+  --signoff-report "$folder/same_report.json"
+run other_database "is not the one that sign-off analysed" 1 --ir tests/data/em --lef "$lef" \
+  --odb "$folder/routed.odb" --signoff-report "$folder/other_report.json"
+run no_pad "VDD: no block pin" 1 --ir tests/data/em --lef "$lef" --shapes "$folder/no_pad_shapes.txt"
 run unreadable "unreadable row" 1 --ir "$folder/unreadable" --lef "$lef"
 run short_row "unreadable row" 1 --ir "$folder/short_row" --lef "$lef"
 run header "has columns" 1 --ir "$folder/header" --lef "$lef"

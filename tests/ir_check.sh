@@ -30,6 +30,8 @@ make_case broken_json
 head -c 60 tests/data/ir/report.json > "$folder/broken_json/report.json"
 make_case no_report
 rm "$folder/no_report/report.json"
+make_case sram_worst
+sed -i 's/,1.194000$/,1.186000/' "$folder/sram_worst/VDD.voltage.csv"
 make_case good
 
 run() {
@@ -49,6 +51,8 @@ run() {
 passed=0
 failed=0
 run good "PASS IR per rail" 0
+run good "Checkout: commit" 0
+run sram_worst "u_macro/VDD! (SRAM pin)" 0
 run over "1 of 2 rails over" 1
 run ground_over "1 of 2 rails over" 1
 run unreadable "unreadable row" 1

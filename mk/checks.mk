@@ -18,7 +18,7 @@ UTILIZATION_ODB ?= $(CHECKS_PLACED)
 UTILIZATION_MIN ?= 50
 UTILIZATION_MAX ?= 53
 
-.PHONY: checks check-supply-em report-ir report-utilization ir-bist test-checks
+.PHONY: checks check-supply-em report-ir report-utilization ir-bist test-checks margins
 
 checks: check-supply-em report-ir report-utilization
 
@@ -50,3 +50,15 @@ test-checks:
 	bash tests/ir_check.sh
 	bash tests/utilization_check.sh
 	bash tests/ir_bist_check.sh
+
+# Worst paths of the tracker loop and the port budgets, one corner a session,
+# from sign-off's own database, Liberty and parasitics.
+margins:
+	mkdir -p $(CHECKS_DIR)
+	for corner in slow fast; do \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) MARGIN_CORNER=$$corner MARGIN_MODE=func \
+	    MARGIN_REPORT=$(CHECKS_DIR)/margins_$$corner.txt \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/report_margins.tcl \
+	    > $(CHECKS_DIR)/margins_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/margins_$$corner.log; exit 1; }; \
+	  cat $(CHECKS_DIR)/margins_$$corner.txt; \
+	done

@@ -65,6 +65,23 @@ proc strap_rect {pin ring side} {
   }
 }
 
+# The widest stretch of low..high left by the blocked spans, or "".
+proc widest_gap {low high blocked} {
+  set best {}
+  set start $low
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span block_low block_high
+    if {$block_low > $start && ($best eq "" || $block_low - $start > [lindex $best 1] - [lindex $best 0])} {
+      set best [list $start [expr {min($block_low, $high)}]]
+    }
+    set start [expr {max($start, $block_high)}]
+  }
+  if {$high > $start && ($best eq "" || $high - $start > [lindex $best 1] - [lindex $best 0])} {
+    set best [list $start $high]
+  }
+  return $best
+}
+
 # Narrows the strap to its widest stretch clear of the other net's shapes on the
 # same layer, such as core straps that run out to the outer ring.
 proc clear_rect {rect layer net side} {
@@ -89,18 +106,7 @@ proc clear_rect {rect layer net side} {
       }
     }
   }
-  set best {}
-  set start $low
-  foreach span [lsort -integer -index 0 $blocked] {
-    lassign $span block_low block_high
-    if {$block_low > $start && ($best eq "" || $block_low - $start > [lindex $best 1] - [lindex $best 0])} {
-      set best [list $start [expr {min($block_low, $high)}]]
-    }
-    set start [expr {max($start, $block_high)}]
-  }
-  if {$high > $start && ($best eq "" || $high - $start > [lindex $best 1] - [lindex $best 0])} {
-    set best [list $start $high]
-  }
+  set best [widest_gap $low $high $blocked]
   lassign $best low high
   return [expr {$across ? [list $low $y0 $high $y1] : [list $x0 $low $x1 $high]}]
 }
@@ -161,18 +167,7 @@ proc clear_of_vias {overlap side} {
       }
     }
   }
-  set best {}
-  set start $low
-  foreach span [lsort -integer -index 0 $blocked] {
-    lassign $span block_low block_high
-    if {$block_low > $start && ($best eq "" || $block_low - $start > [lindex $best 1] - [lindex $best 0])} {
-      set best [list $start [expr {min($block_low, $high)}]]
-    }
-    set start [expr {max($start, $block_high)}]
-  }
-  if {$high > $start && ($best eq "" || $high - $start > [lindex $best 1] - [lindex $best 0])} {
-    set best [list $start $high]
-  }
+  set best [widest_gap $low $high $blocked]
   if {$best eq ""} { return "" }
   lassign $best low high
   if {$high - $low < round(3.0 * $strap_dbu)} { return "" }

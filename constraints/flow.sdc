@@ -26,3 +26,14 @@ source constraints/crossings.sdc
 # is signed off in shift mode, where the pads are timed against the scan clock.
 set_false_path -from [get_clocks ing_clk] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -to [get_clocks ing_clk]
+
+# SCAN PATHS IN THE FLOW
+# scan_en and test_mode are left free here, and every sign-off mode holds them
+# by case analysis. scan_en then changes only in shift mode, 8 ns after the scan
+# clock edge at the earliest (the tester's shift budget), so the flow takes
+# that as its minimum delay rather than repair hold against 0 ns.
+set_input_delay -clock clk -min 8.0 [get_ports scan_en]
+# A chain's last flop reaches its egress pad through the scan-out mux only in
+# shift mode, whose tester strobe times it. With the select free, the flow would
+# time an ing_clk chain's end against the egress budget of egr_clk.
+set_false_path -setup -through [get_pins -hierarchical {g_scan_out*u_cell/A1}]

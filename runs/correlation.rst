@@ -1,0 +1,83 @@
+correlation: the flow's timing against sign-off's on one database
+==================================================================
+
+Run pass3's sign-off read slow setup at -1.381 ns, where the flow's own final
+report on the same routed database had read -0.59 ns. We timed pass3's routed
+database again in OpenROAD with sign-off's own libraries and the func mode's
+SDC, changing only the parasitics (``/opt/signoff/sdc.tcl`` sourced,
+propagated clocks, slow corner).
+
+Cause
+-----
+
+Sign-off extracts with the same OpenRCX rules and via resistances as the flow
+(``IHP_rcx_patterns.rules``, which equals the platform's ``rcx_patterns.rules``),
+then writes the slow corner's SPEF with ``*C_UNIT 1.12 PF`` and the fast
+corner's with ``0.88 PF``: 12% more capacitance at slow and 12% less at fast,
+with the same resistances. The flow extracted at nominal and estimated every
+earlier stage at nominal too, at both corners. Libraries, derates, the SDC and
+clock propagation were the same in both.
+
+The rest of the gap lies in single nets. On the memory BIST's compare path an
+``a21oi_1`` drove a net that global routing estimated at 0.170 pF and that
+read 0.286 pF once routed and extracted, so its slew went from 2.18 to 3.63 ns
+and its delay from 2.05 to 3.17 ns. Over the sampled nets the estimate was
+within 7% of extraction in total, but such weak drivers on long nets sit close
+to Liberty's slew limit and lose most.
+
+Figures
+-------
+
+Slack at the slow corner, func mode, pass3's routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Parasitics
+     - Worst (clk)
+     - fail_index[0]
+     - eng_wdata[42]
+   * - Global-route estimate, nominal (the flow before)
+     - -0.29
+     - +0.72
+     - -0.29
+   * - Global-route estimate, scaled by corner (the flow now)
+     - -0.76
+     - +0.07
+     - -0.76
+   * - Flow's extraction, nominal (its final report)
+     - -0.55
+     - -0.55
+     - not read
+   * - Sign-off's slow SPEF
+     - -1.34
+     - -1.34
+     - -0.29
+
+Fixes
+-----
+
+- ``flow/scripts/layer_rc.tcl`` gives each corner the platform's layer values
+  with sign-off's capacitance scale, so placement, the tree and global-route
+  repair see 12% more capacitance at slow and 12% less at fast.
+- Slew and capacitance are repaired with 30% margin, and again on global-route
+  parasitics, so weak drivers no longer sit at Liberty's limit on long nets.
+- Setup is repaired with 0.2 ns and hold with 0.08 ns of margin.
+- The routed ECO (``make eco``) reads sign-off's own SPEF of each corner, from
+  ``signoff run --only parasitics`` on the routed base run, so its view of
+  every untouched net is sign-off's.
+
+A flow-only slew limit of 0.8 ns in the SDC, tried first, made the
+timing-driven placer stop on an assertion in OpenSTA's required-time search
+(``RequiredCmp::requiredsSave``), twice at the same point. The same placement
+without that limit, and without the tester delays on the input pads, ran
+through (5 min); with the limit and without the tester delays it stopped
+again. The limit was replaced by the 30% repair margins, and the tester
+delays moved to the ECO.
+
+Not done
+--------
+
+The flow's own final report still extracts at nominal. The figures that
+decide are sign-off's; the flow's are used only to repair.

@@ -33,6 +33,9 @@ set_false_path -from [get_clocks ring_clk] -to [get_clocks ing_clk]
 # clock edge at the earliest (the tester's shift budget), so the flow takes
 # that as its minimum delay rather than repair hold against 0 ns.
 set_input_delay -clock clk -min 8.0 [get_ports scan_en]
+# For the same reason scan_en has a shift cycle (40 ns) to settle before a
+# capture edge, and its setup to the scan flops' SCE pins is not repaired.
+set_false_path -setup -from [get_ports scan_en]
 # A chain's last flop reaches its egress pad through the scan-out mux only in
 # shift mode, whose tester strobe times it. With the select free, the flow would
 # time an ing_clk chain's end against the egress budget of egr_clk.

@@ -100,7 +100,8 @@ export SLEW_MARGIN         = 30
 export CAP_MARGIN          = 30
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
 # Slew, capacitance and timing are repaired again on global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 # Decap cells fill the rows before detailed routing (AFil.g2, decoupling).

@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 include flow/flow.mk
-include mk/eco.mk mk/gds.mk mk/views.mk mk/checks.mk mk/scan.mk
+include mk/eco.mk mk/gds.mk mk/views.mk mk/checks.mk mk/scan.mk mk/sims.mk mk/handoff.mk
 include model/murphi/Makefile.model
 
 .PHONY: all test ci bench mutants early check-floorplan check-trunk check-routing-layers signoff clean

@@ -462,7 +462,7 @@ order context, staging_lo, staging_hi, bank0 to bank7, transposer_lo,
 transposer_hi (indices 0 to 12), and sets done. done is set one clk cycle
 after the last read's result has reached fail and the index, so a Capture-DR
 that reads done set also reads the final fail bits. At 103 MHz a whole run
-takes about 1.6 ms. When the instruction register leaves MBIST, the clk domain
+takes about 1.0 ms (102,400 accesses). When the instruction register leaves MBIST, the clk domain
 is reset as by rst_n, so the configuration must be written again. A ring access
 that is open at that moment is answered busy, unless its answer has already
 reached the ring side, and is executed at most once. Frames for other devices

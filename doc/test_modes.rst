@@ -209,18 +209,37 @@ check on it. Each must fail.
 EXTEST
 ------
 
-The bench resets the TAP, preloads the boundary register through
-SAMPLE/PRELOAD and selects EXTEST. Three Shift-DR passes then each capture a
-new set of input pins and load new output cells: all pads driven with one
-pattern, all driven with its complement, all released, and every other pad
-released. After each Update-DR every output pad must show its data cell or Z
-as its enable cell says, and the 18 input cells shifted out must match the
-pins. Test-Logic-Reset must hand the pads back to the core. The run ignores
-scan_en and test_mode (both 0).
+The bench reads IDCODE after reset and again by instruction, checks the
+Capture-IR value on every instruction shift, and checks BYPASS and an unused
+code that must act as BYPASS. Two SAMPLE passes with the core held in reset
+check what the input and output cells capture, and that the pads keep their
+core values after the preload is updated. Twenty EXTEST passes then give each
+pin a 5-bit code and its complement, so every output pad is driven both ways,
+every enable cell both releases and drives its pad, and every input cell
+captures both values. From those codes the run works out which cell reaches
+each pad and writes the order to ``boundary_cells.tsv``, which ``make
+bsdl-check`` compares with the BSDL. Test-Logic-Reset must hand the pads back
+to the core. scan_en and test_mode are not in the boundary register and stay
+at 0.
 
 ``make extest-sim-spoils`` crosses ing_v1 and ing_v5 at the boundary register
 in a copy of the top-level RTL, and the drivers of egr_data[0] and
-egr_data[1] in a copy of the netlist. Both must fail.
+egr_data[1] in a copy of the netlist, among five spoils that must each fail.
+
+Memory BIST
+-----------
+
+``make mbist-sim`` writes the routed netlist and runs two simulations side by
+side. Each selects MBIST through the TAP, writes start and polls done every
+10 us, then reads done, fail and fail_index. The clean run must end with done
+1 and fail 0. The fault run holds one bit of bank6's read data (macro index 9)
+and must end with fail 1 and fail_index 9. The kit's SRAM models are forced
+at their read-data register each time it changes, since Icarus cannot force
+one bit of a vector. ``make mbist-rtl`` runs the same bench on the RTL with a
+fault in each of the 13 memories in turn, and ``make mbist-sim-spoils`` runs
+four spoiled variants that must fail. None of these runs uses SDF, because
+Icarus reports no timing-check violations and the kit's SRAM models carry no
+timing; timing is left to sign-off.
 
 Results
 -------

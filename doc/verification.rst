@@ -388,9 +388,8 @@ The bench has no such case, and the one-bit generation rests on no write being
 in flight across two restarts, argued from the scan's visit time and not
 proved.
 
-BIST reports done 1.01 ms after start. The interface note gives about 1.6 ms,
-but March C- over the 13 memories is 102,400 accesses, 0.99 ms at 103 MHz, so
-the note's figure looks high; the bench checks only the lower bound.
+BIST reports done 1.01 ms after start, as March C- over the 13 memories is
+102,400 accesses, 0.99 ms at 103 MHz; the bench checks only the lower bound.
 
 The parity check after MBIST found that the ingress side also restarts when
 the TAP leaves MBIST (the RTL resets ing_clk with the core), so bytes are

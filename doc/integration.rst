@@ -1,0 +1,350 @@
+truckee-ddc integration
+=======================
+
+truckee-ddc is a 72-pad die of 3,430 um square on IHP SG13G2. It sits on the
+line card between the SDH framer, which drives its ingress bus and forwards
+ing_clk, and the GFP mapper, which takes its egress words on the forwarded
+egr_clk. All three devices share one serial register ring. Every signal pad is
+a kit I/O cell, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadTriOut16mA``
+for outputs, at a pad pitch of 90 um with a 70 um bond pad outside each cell.
+The pads, their pin numbers, coordinates and boundary cells are listed in the
+truckee-ddc pinout, and the boundary-scan description is
+``doc/truckee_ddc.bsd``. What each pin does is given in truckee-ddc interface,
+Pins.
+
+Pin numbers count counterclockwise from the north end of the west side, as seen
+from above. No package has been chosen, so the BSDL pin map uses these pad
+numbers.
+
+Supplies
+--------
+
+The core and the pad ring have separate supplies. A signal pad takes its core
+side from VDD and its driver and receiver from IOVDD, so signal levels at the
+pins follow IOVDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Nominal
+     - Range timed
+     - Pads
+     - Pins
+   * - VDD
+     - 1.2 V
+     - 1.08 V to 1.32 V
+     - 6
+     - 17, 18, 35, 37, 70, 72
+   * - VSS
+     - 0 V
+     -
+     - 6
+     - 16, 19, 36, 38, 69, 71
+   * - IOVDD
+     - 3.3 V
+     - 3.0 V to 3.6 V
+     - 4
+     - 15, 30, 39, 68
+   * - IOVSS
+     - 0 V
+     -
+     - 4
+     - 14, 25, 40, 67
+
+The ranges are those of the kit's slow and fast I/O libraries that sign-off
+uses. Every side has at least one VDD and VSS pair and one IOVDD and IOVSS
+pair. The south and north sides carry a second core pair. The core ring on
+TopMetal2 joins all VDD pads and all VSS pads inside the chip, and the abutted
+pad cells join the I/O supplies around the ring. The drop and electromigration
+analyses feed the core through all six VDD and six VSS pads, so every supply
+pad must be bonded.
+
+Board load and pad drive
+------------------------
+
+Every output, tdo included, is a 16 mA three-state pad. Outputs are timed into
+10 pF at each pin, which is 9.75 pF of board and 0.25 pF of the pad itself,
+and the kit's timing tables for this cell end at 10 pF. A heavier board load
+is outside the tables and has not been timed. The library's max_capacitance
+attribute for the cell (2.2 pF) is below this load, so that figure is not a
+limit of the board design.
+
+Inputs are timed with 1.0 ns edges on clk, ing_clk, ring_clk and tck and
+1.5 ns edges on every other input. The input pad has no pull-up or pull-down,
+so no input may float.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Board connection
+   * - test_mode, scan_en
+     - tied low, or held low by the tester outside scan test
+   * - tms, tdi
+     - pull-up
+   * - trst_n
+     - pull-down (see Resets)
+   * - tck
+     - pull-down
+   * - egr_ready, ring_din
+     - driven by the mapper and the previous ring device
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Source
+     - Data timed against it
+   * - clk
+     - 103 MHz (9.708 ns)
+     - board oscillator
+     - none at the pins
+   * - ing_clk
+     - 77.76 MHz (12.86 ns)
+     - framer, with the ingress bus
+     - ing_data, ing_dp, ing_spe, ing_v1 and ing_v5 change within 5.8 ns of
+       the rising edge.
+   * - egr_clk (output)
+     - 51.5 MHz (19.416 ns)
+     - clk divided by two, 50% duty
+     - egr_data, egr_tag, egr_par and egr_valid change after the rising edge
+       and settle within 6.8 ns. egr_ready from the mapper arrives within
+       12.6 ns of the rising edge.
+   * - ring_clk
+     - 25 MHz (40 ns)
+     - ring master
+     - ring_din changes within 16 ns of the rising edge, and ring_dout
+       settles within 24 ns of it.
+   * - tck
+     - up to 20 MHz (50 ns)
+     - tester
+     - tms and tdi change within 20 ns of the rising edge. tdo changes on
+       the falling edge and settles 10 ns before the next rising edge.
+
+clk, ing_clk, ring_clk and tck are mutually asynchronous, and the chip needs
+no phase relation between them. egr_clk is made from clk inside the chip and
+leaves through the same pad type as the egress data, so the mapper must
+capture the data with egr_clk and never with its own clock. Every budget above
+counts at the pins. Hold is taken from zero, so inputs may change at the clock
+edge and outputs change no earlier than it. irq is a level from the clk domain
+and has no clock at the pins, so the host must sample it through its own
+synchronizer.
+
+Resets
+------
+
+rst_n resets the clk, ing_clk and ring_clk domains and must be low for at
+least 100 ns. It is asserted at once and released in each domain on that
+domain's clock, so clk, ing_clk and ring_clk should run before rst_n rises. A
+domain whose clock starts later leaves reset when that clock arrives. While
+rst_n is low the outputs hold their reset values (truckee-ddc interface,
+Resets) and egr_clk stops low. After rst_n rises the context memory is cleared
+within 6 us. Ring frames may start at once, but member registers answer busy
+until the clear ends.
+
+trst_n resets the TAP and the boundary register's update stage and must be low
+for at least 50 ns. It acts on the TAP alone, so the two resets can be applied
+in any order. The TAP has no power-on reset, and at power-up it could come up
+in EXTEST and drive the outputs from the boundary register. trst_n must
+therefore be low at power-up and in operation, held by a pull-down on the
+board, and a tester takes it high only while it uses the TAP.
+
+Leaving the MBIST instruction resets the clk and ing_clk domains again, for
+16 clk cycles, and the configuration must then be written again.
+
+Register ring
+-------------
+
+The framer, this chip and the mapper sit on one ring clocked by ring_clk, with
+ring_din from the previous device and ring_dout to the next. A frame is
+executed by the device at which its hop count reaches zero, so the ring master
+sets the hop count from the number of devices between itself and this chip.
+The frame, the registers and the rules for busy and refused answers are in
+truckee-ddc interface, Register ring.
+
+We bring the chip up in this order:
+
+- Read ID (0x0000) and check 0x0DDC0100, which confirms the hop count.
+- Write CONTROL with the mode while every member is disabled.
+- Write GROUP_CONFIG for each group, then MEMBER_CONFIG for each member, and
+  repeat any access answered busy.
+- Write IRQ_MASK, and read IRQ_STATUS and the status registers when irq rises.
+
+Each frame leaves the chip within 32 ring_clk cycles of its last bit, and the
+master must leave at least 32 idle cycles between frames.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Instruction
+     - Use
+   * - functional
+     - 0
+     - 0
+     - IDCODE or BYPASS
+     - operation on the card
+   * - boundary scan
+     - 0
+     - 0
+     - SAMPLE/PRELOAD, EXTEST
+     - board interconnect test
+   * - memory BIST
+     - 0
+     - 0
+     - MBIST
+     - SRAM test on the card or on the tester
+   * - scan shift and capture
+     - 1
+     - 1, 0
+     - any
+     - production test only
+
+In scan test the ten chains enter on ing_data[7:0], ing_dp and ing_spe and
+leave on egr_data[9:0], so the framer and mapper must not drive those nets
+then. The BSDL states the compliance pattern (test_mode and scan_en both low),
+because test_mode switches egr_data[9:0] to the scan outputs.
+
+The instruction register is 4 bits long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Register
+   * - 0000
+     - EXTEST
+     - boundary register, 72 cells
+   * - 0001
+     - IDCODE, selected by Test-Logic-Reset
+     - 0x1DDC0001
+   * - 0010
+     - SAMPLE/PRELOAD
+     - boundary register
+   * - 1000
+     - MBIST
+     - BIST register, 8 bits
+   * - all others
+     - BYPASS
+     - 1 bit
+
+Boundary scan
+~~~~~~~~~~~~~
+
+The boundary register has an observe-only cell on each of the 18 functional
+inputs, and a data cell and an enable cell on each of the 27 functional
+outputs. The TAP pins, scan_en and test_mode have no cell. An EXTEST run goes
+as follows:
+
+- Hold test_mode and scan_en low and reset the TAP (trst_n low, or five TCK
+  cycles with TMS high).
+- Load SAMPLE/PRELOAD and shift in the 72 cells, cell 0 last, with the output
+  values and enables the test starts from.
+- Load EXTEST. The pads now follow the update stage, and each Capture-DR takes
+  the 18 input pins.
+- End in Test-Logic-Reset, which gives the pads back to the core.
+
+trst_n clears the update stage, so EXTEST loaded without a preload leaves
+every output at high impedance. The input cells do not drive the core, and
+the core runs on during EXTEST, seeing the pins as the board drives them.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- on the 13 SRAMs one at a time and takes about 1.0 ms
+with clk at 103 MHz. clk must run throughout. The register layout is in
+truckee-ddc interface, Test access port.
+
+- Load MBIST. While it is the current instruction the core is held, so
+  ingress bytes are not read, egr_valid stays low and member register accesses
+  answer busy.
+- Shift in 0x01 and pass Update-DR. The run starts on the rising edge of the
+  start bit.
+- After 1.0 ms, pass Capture-DR and shift out the 8 bits while shifting in
+  0x01 again, which keeps the start bit high and starts no new run. Repeat
+  until done is set.
+- Read fail and, when it is set, the index of the first failing memory.
+- Load another instruction. This resets the clk and ing_clk domains, and the
+  registers must be written again.
+
+A second run needs the start bit written low and then high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Memory
+   * - 0
+     - context
+   * - 1, 2
+     - staging_lo, staging_hi
+   * - 3 to 10
+     - bank0 to bank7
+   * - 11, 12
+     - transposer_lo, transposer_hi
+
+Hand-off files
+--------------
+
+The pinout and the BSDL are generated and committed. ``make pinout`` reads the
+routed database (run pass3 at present) and the RTL, and ``make bsdl`` reads
+the RTL's boundary-register order, the TAP's instruction codes and IDCODE, and
+the pinout. ``make bsdl-check`` regenerates the BSDL and compares it with the
+committed one, has UrJTAG parse it (Debian package urjtag), and compares its
+boundary register cell by cell with the list that the EXTEST simulation writes
+(``boundary_cells.tsv`` in the simulation's work folder). A missing list, tool
+or cell fails the check. ``make bsdl-check-test`` shows the check failing on
+two swapped cells, a wrong control cell, a syntax error and missing files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make pinout`` on run pass3
+     - 72 pads, 52 signal and 20 supply
+   * - ``make bsdl``
+     - 72 boundary cells, 72 pins
+   * - ``make bsdl-check`` against the EXTEST simulation of the RTL
+     - pass, 72 cells agree
+   * - ``make bsdl-check-test``
+     - 6 of 6 cases as expected
+
+The check has not yet been run against the EXTEST simulation of the routed
+netlist. UrJTAG accepts the BSDL but warns once for each BYPASS code after the
+first, because it keeps only one code for an instruction.
+
+Known limits
+------------
+
+- IEEE 1149.1 expects tms, tdi and trst_n to read high when undriven, but the
+  kit's input pad has no pull resistor. The board provides pull-ups on tms and
+  tdi, and a pull-down on trst_n because the TAP has no power-on reset.
+- The IDCODE manufacturer field is 0x000 until one is assigned, and tools that
+  check it against the JEDEC list will report it.
+- After the mapper drops egr_ready the chip sends at most two more words.
+- Scan test shares the ingress and egress pads, so it cannot run with the
+  framer and mapper driving the bus.
+- No power-up order between VDD and IOVDD has been analysed.
+
+Open items
+----------
+
+These figures come from the final run and are entered here for the release.
+
+- Sign-off status of the released database and its pending checks
+- Input and output timing at the pads in every mode, boundary scan included
+- Full-load power and the current of each supply, for the board's regulators
+- The EXTEST simulation on the final netlist, and ``make bsdl-check`` against
+  its cell list

@@ -1,7 +1,7 @@
 # Hand-off views of the routed chip for one corner: Liberty and SPEF, and at the
-# slow corner also the abstract LEF, the netlist and the mission-mode SDC.
-# A corner per session, because with several loaded the fast view takes the
-# slow corner's clock-to-output.
+# slow corner also the abstract LEF and the netlist. A corner per session,
+# because with several loaded the fast view takes the slow corner's
+# clock-to-output. The SPEF is sign-off's own for that corner.
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -32,9 +32,11 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/truckee_ddc_$corner.spef
+set spef $::env(VIEW_SPEF_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+if {![file exists $spef]} {
+  error "write views: no sign-off SPEF $spef"
+}
+file copy -force $spef $out/truckee_ddc_$corner.spef
 read_spef $out/truckee_ddc_$corner.spef
 
 # VIEWS
@@ -42,6 +44,5 @@ write_timing_model -library_name truckee_ddc_$corner $out/truckee_ddc_$corner.li
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/truckee_ddc.lef
   write_verilog $out/truckee_ddc.v
-  write_sdc -no_timestamp $out/truckee_ddc_func.sdc
 }
 puts "write views: $corner views in $out"

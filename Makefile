@@ -17,7 +17,7 @@ include flow/flow.mk
 include mk/eco.mk mk/gds.mk mk/views.mk mk/checks.mk mk/scan.mk mk/sims.mk mk/handoff.mk
 include model/murphi/Makefile.model
 
-.PHONY: all test ci bench mutants early check-floorplan check-trunk check-routing-layers signoff clean
+.PHONY: all test ci bench bist-fault mutants early check-floorplan check-trunk check-routing-layers signoff clean
 
 # The routed chip with its seal ring and fill, and the hand-off views
 all: gds-finish views
@@ -28,10 +28,15 @@ $(BASE)/6_final.gds $(BASE)/6_final.odb:
 # CI
 test: ci
 
-ci: bench flow-place early check-floorplan scan-sim reset-xcheck
+ci: bench bist-fault test-checks flow-place early check-floorplan scan-sim reset-xcheck
 
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# The memory BIST status read in the cycle after done rises, with a forced
+# read-data fault; it reaches inside the chip, so it runs beside sign-off's bench.
+bist-fault:
+	bash tb/run_fault_bench.sh
 
 mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants

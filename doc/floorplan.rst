@@ -130,8 +130,8 @@ Side   Order, south to north or west to east
 =====  =======================================================================
 West   iovdd, iovss, ing_v5, ing_v1, ing_spe, ing_dp, ing_data[7:3], ing_clk,
        ing_data[2:0]; vdd1 and vss1 further south
-East   vdd1, vss1, iovdd, iovss at the south end; then egr_data[10:0],
-       egr_ready, egr_clk, egr_valid, egr_data[15:11]
+East   vdd1, vss1, iovdd, iovss at the south end; then egr_data[0:10],
+       egr_ready, egr_clk, egr_valid, egr_data[11:15]
 North  vdd1 and vss1 at a quarter of the edge, vdd2 and vss2 near the middle;
        iovdd, iovss, egr_par, egr_tag[5:0] at the east end
 South  vdd1, vss1, tck, tms, tdi, tdo, trst_n, iovss, rst_n, clk, test_mode,
@@ -218,6 +218,12 @@ ring and the pad straps we expect under 10 mV, against the specification's
   via stack.
 - TopMetal1 straps run north to south over the whole core, SRAMs included, and
   end on the ring.
+- TopMetal2 straps, 10 um wide at 100 um pitch, run east to west across the
+  core and join every TopMetal1 strap they cross. Without them the current
+  that flows east or west between TopMetal1 straps had only the followpins,
+  and 845 followpin pieces beside the SRAM columns read up to 231% of their
+  derated limit at 1.25 times the workload (run pass3, ``make
+  check-supply-em``).
 - Over each SRAM a macro grid of Metal5 straps runs east to west, crossing the
   Metal4 pins VDD!, VDDARRAY! and VSS! with Via4 and joining the TopMetal1 straps
   with TopVia1. No Metal5 strap lies over the channels, whose Metal5 is left to
@@ -232,3 +238,8 @@ ring and the pad straps we expect under 10 mV, against the specification's
 
 Signals use Metal2 to Metal5 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``);
 TopMetal1 and TopMetal2 carry only supplies.
+
+Decap cells fill the gaps in the rows before detailed routing, less every
+third one, which is left free for antenna diodes and ECO cells. They raise the
+Activ density of windows that hold only logic rows, where filler cells alone
+left one 800 um window at 23.82% against the 25% of AFil.g2 (run pass3).

@@ -119,9 +119,18 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental
 source flow/scripts/decap_fill.tcl
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
-check_antennas
+
+# Rerouted nets can break the antenna rules again, and each diode needs its
+# own route, so repair and routing repeat while violations remain.
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 4} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+  incr antenna_round
+}
+if {[check_antennas]} {
+  puts "eco: antenna violations remain after $antenna_round rounds"
+}
 
 # FILL
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}

@@ -74,8 +74,11 @@ set_false_path -to [get_clocks egr_clk]
 set_false_path -from [get_clocks egr_clk]
 set_output_delay -clock clk -max 0.0 -add_delay $egress_outputs
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+# Hold repair keeps every setup path whole: on pass3 a delay chain at an ingress
+# pad, shared by the boundary cell and the core's capture register, took the
+# ingress setup from +2.36 to -0.69 ns when setup violations were allowed.
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 
 # BOUNDARY SCAN HOLD
 # In EXTEST the tester drives the functional inputs on TCK (bscan.sdc), and the
@@ -86,7 +89,7 @@ set tester_inputs [get_ports {ing_data[*] ing_dp ing_spe ing_v1 ing_v5 egr_ready
 set_input_delay -clock tck -max 20.0 -add_delay $tester_inputs
 set_input_delay -clock tck -min 0.0 -add_delay $tester_inputs
 set_false_path -setup -from [get_clocks tck] -to [get_clocks {clk clk_div2 ing_clk ring_clk}]
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 
 # Only new and resized cells move. Repair may have removed some of the others,
 # so they are found again by name.

@@ -3,15 +3,15 @@
 # INGRESS FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ingress_fifo.wr_gray", "u_core.u_ingress_fifo.wr_pointer[4]"]
+from = ["u_core.u_ingress_fifo.wr_gray"]
 to = ["u_core.u_ingress_fifo.u_wr_gray_sync.stage1"]
-reason = "The ingress FIFO write pointer is Gray-coded in ing_clk and reaches clk through the two-flop u_wr_gray_sync. Synthesis merges wr_gray[4] with wr_pointer[4], which is the same bit of a Gray count."
+reason = "The ingress FIFO write pointer is Gray-coded in ing_clk and reaches clk through the two-flop u_wr_gray_sync."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.rd_pointer[4]"]
+from = ["u_core.u_ingress_fifo.rd_gray"]
 to = ["u_core.u_ingress_fifo.u_rd_gray_sync.stage1"]
-reason = "The ingress FIFO read pointer is Gray-coded in clk and returns to ing_clk through the two-flop u_rd_gray_sync for the full flag. rd_pointer[4] is the merged top bit of rd_gray."
+reason = "The ingress FIFO read pointer is Gray-coded in clk and returns to ing_clk through the two-flop u_rd_gray_sync for the full flag."
 
 [[crossing]]
 scheme = "qualified"
@@ -125,7 +125,7 @@ reason = "In scan capture test_mode bypasses the reset synchronizers, so rst_n d
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_ingress_capture.data_q", "u_core.u_register_ring.rx_shift"]
+from = ["u_core.u_ingress_capture.*", "u_core.u_register_ring.*"]
 to = ["egr_data"]
 modes = ["capture"]
-reason = "In test mode egr_data[9:0] carry the last flop of each scan chain through the test-mode muxes, and the ing_clk and ring_clk chains end on these flops. The path from the flop to the pad meets no clk register, and the tester strobes the scan outputs in shift, not between the capture pulses."
+reason = "In test mode egr_data[9:0] carry the last flop of each scan chain through the test-mode muxes, and the ing_clk and ring_clk chains end on flops of these two units, which the stitch picks by location. The path from the flop to the pad meets no clk register, and the tester strobes the scan outputs in shift, not between the capture pulses."

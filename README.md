@@ -10,37 +10,42 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture is the routed database of run pass3, drawn by
+The picture is the routed ECO database of run pass5, drawn by
 `scripts/layout_picture.tcl`.
 
-**Status: not signed off.** The chip has been taken through scan, clock tree,
-routing, seal ring and fill to a GDS, and the whole sign-off has run on it
-(run pass3): 22 checks pass and 7 fail, each listed in `signoff/pending`. The
-RTL is frozen at commit 3337346, with a core of 2,710 um square and a die of
-3,430 um square (doc/spec.rst, Sizing).
+**Status: not signed off.** Run pass5 (flow at commit 40ff7d2, ECO at
+a8f7c49) went from synthesis through the routed ECO, seal ring and fill to a
+full sign-off: `SIGNOFF FAIL`, 22 checks pass; rtl, drc and the pass3 slack
+misses now pass but leave stale pending rows; crossings, routing, slack
+(capture egr_par only), clocks and electrical fail with the figures in
+`signoff/pending`; supply electromigration is checked by `make
+check-supply-em`. runs/pass5.rst keeps the record, runs/signoff.csv its
+figures. The core is 2,710 um square and the die 3,430 um square.
 
 ## Targets and results
 
-Figures come from run pass3 (commit 981d08f; later commits change no flow
-input), whose sign-off output is build/signoff/truckee_ddc and whose figures
-are in runs/signoff.csv. runs/pass3.rst keeps the record.
-
-| Target (specification) | Measured | Run, command |
+| Target (specification) | Measured, run pass5 | Command |
 |---|---|---|
-| Full STM-4 payload, throughput 100% | 100% | pass3, `make signoff` (bench, test=workload) |
-| Setup at slow, 1.08 V, 125 C, clk 9.708 ns, 5% OCV | -1.381 ns; 28 endpoints: 5 in the memory BIST compare, 22 in the demapper (eng_wdata, to -0.290 ns), 1 in the tracker (open) | pass3, sign-off slack |
-| Hold at every corner | -0.113 ns in func at fast (demapper, tracker, register file, and tdi into the TAP), -1.90 ns in bscan (open) | pass3, sign-off slack |
-| Ingress input 5.8 ns, egress output and ready 12.6 ns, ring 16 ns | all met in func at every corner; egr_ready +0.48 ns at the tree | pass3, sign-off slack; `flow/scripts/report_stage_timing.tcl` |
-| Group tracker choice and advance in one cycle | -0.016 ns into granted_pointer from grant_onehot (open) | pass3, sign-off slack |
-| Static IR drop 2% per rail at 1.25 times full-load power (1.6% locked) | 1.376% at the workload (137.6 mW); 1.591% VDD and 1.720% VSS at 1.25 times | pass3, sign-off ir; `make report-ir` |
-| Supply electromigration within 60% of the LEF DC limit at 1.25 times | 981 short Metal1 pieces over (worst 279%); straps, rings, vias within (worst 69%) (open) | pass3, `make check-supply-em` |
-| Utilization 53% | 52.91% placed, 55.46% after routing | pass3, `make check-floorplan`; sign-off placement |
-| Cells, planned 31,000 (ceiling 62,000 x 1.5) | 51,925 logic cells, 57,905 synthesized, GROUPS = 32 | pass3, sign-off size |
-| Core-clock trunk at twice minimum width and spacing | met, 1 pin taper at the clk pad | pass3, `make check-trunk` |
-| DRC and LVS, sealed and filled | LVS passes; DRC 91 markers (AFil.g2 in one window, TV2.a and TV2.b at two pad straps) (open) | pass3, sign-off drc, lvs |
-| Coverage 90% of lines and branches | 98.72% and 98.06% | pass3, sign-off coverage |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | pass3, sign-off mutants |
-| Scan chains separated by clock, pads shared | 10 chains, 9,784 flops, flushed bit by bit on the final netlist | pass3, `make scan-sim` |
+| Full STM-4 payload, throughput 100% | 100% | sign-off bench |
+| Setup at slow, clk 9.708 ns, 5% OCV | +0.532 ns worst in func; every func, shift, bist and bscan item passes | sign-off slack |
+| Hold at every corner | +0.061 ns worst at fast | sign-off slack |
+| Group tracker choice and advance in one cycle | +0.756 ns at slow, no exception | `make margins` |
+| egr_ready within its clk_div2 budget | +0.568 ns at slow | `make margins` |
+| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +3.022, +2.982, +18.5 ns at slow | `make margins` |
+| Capture-mode tester strobe on the egress pads | egr_par -0.590 ns (open) | sign-off slack |
+| Static IR 1.6% (locked) | pass | sign-off ir |
+| DRC and LVS, sealed and filled | DRC no marker; LVS as in runs/pass5.rst | sign-off drc, lvs |
+| Utilization 53% | 52.94% placed | `make report-utilization` |
+| Coverage, mutants | pass | sign-off coverage, mutants |
+| Scan, reset, EXTEST, MBIST on the final netlist | all pass | `make scan-sim reset-xcheck extest-sim mbist-sim` |
+
+Open in pass5: capture egr_par (-0.590 ns), 28 clock pins to 377 ps at
+typical, 2 SRAM address slews and 29 capacitance misses, 2 Metal2 shorts at
+the clk pad, the crossings entries corrected after the run (not run again),
+sign-off's routing top_layer count of bond-pad terminals (a tool limit, `make
+check-routing-layers` stands in), and supply electromigration
+(runs/pass5.rst). runs/correlation.rst explains the flow's correlation with
+sign-off.
 
 ## Using it
 

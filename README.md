@@ -87,32 +87,3 @@ KLayout with its Python module (`$PYTHON_EXE`), and rumur (Debian package) for
 | signoff/ | sign-off configuration, the locked limits, crossings, pending items |
 | doc/ | specification, interface, floorplan, verification, review, test modes, power checks, seal ring and fill |
 | runs/ | run table, sign-off figures and run records |
-
-## Open items
-
-- Setup misses by 1.381 ns at the slow corner in the memory BIST compare into
-  fail_index, which needs a pipeline stage, by up to 0.290 ns in the
-  demapper's fold into eng_wdata and by 0.016 ns in the tracker's grant loop;
-  hold misses by up to 0.113 ns in mission mode at the fast corner. An ECO on the routed database has been tried once and not
-  signed off (runs/pass3.rst).
-- bscan times the pads, driven on TCK, into the core's own capture registers
-  (-13.0 ns setup, -1.90 ns hold); bscan.sdc must treat those as crossings.
-- DRC: one 800 um window of logic rows holds 23.82% Activ against 25%, which
-  GDS fill cannot reach (decap cells in the rows are the next step), and the
-  TopVia2 arrays of two VSS pad straps overlap the core straps' own vias.
-- The output pads' board side reads 10.25 pF where their tables end at
-  10 pF; 110 slew and 128 capacitance misses remain in the core, mostly BIST
-  and bank-select nets; 80 clock pins exceed 150 ps at typical.
-- The netlist matches the RTL by proof for 7,946 of 10,046 registers; the rest
-  are merged by synthesis and not recovered (equivalence with the synthesized
-  netlist and gate-level simulation on both netlists pass).
-- Supply electromigration fails on 981 Metal1 pieces under 1 um long between
-  the row rails and cell pins; whether they are drawn wire or the analysis's
-  pin joins is not yet settled.
-- sign-off's routing check counts the ports' bond-pad terminals on TopMetal2
-  as wiring (a tool limit); `make check-routing-layers` stands in.
-- Design review L2 to L4 (BIST status read across one edge, the ring
-  handshake across the MBIST-exit reset, unqualified sampling of ring data)
-  are open; doc/design_review.rst gives them.
-- A member of a running group that stops writing leaves stale bytes in its
-  group's blocks until the group restarts (doc/interface.rst).

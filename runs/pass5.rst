@@ -108,7 +108,19 @@ Own checks on this run
   (build/post_run.log).
 - ``make bsdl-check``: 72 cells agree with the EXTEST simulation's list.
 - ``make report-utilization``: 52.94%.
-- ``make check-supply-em`` and ``make report-ir``: see runs/pass5_power.txt.
+- ``make check-supply-em``: pass, 0 of 1,967,795 grid segments and vias over
+  the derated limit at 1.25 times the workload current; worst VSS Metal1 rail
+  99.1% at (1996.5, 3024.0) um, worst TopVia1 38.9%, supply pads at most 6.4%
+  of their connection; the 891,125 pieces that lie inside standard-cell pin
+  shapes are reported on their own line (worst 70.4%, none over). The
+  TopMetal2 straps took the 981 Metal1 misses of pass3 to none. Excerpt in
+  runs/pass5_power.txt.
+- ``make report-ir``: VDD 0.978%, VSS 0.872% at 1.25 times the workload power
+  against 2% (sign-off's own ir check: 0.782% and 0.698% against the locked
+  1.6%). Excerpt in runs/pass5_power.txt.
+- Crossings, run again alone after commit f321b65 (``signoff run
+  --only crossings``): every item passes; only the three stale pending rows
+  failed, and they are removed.
 
 Not run
 -------

@@ -11,7 +11,7 @@ ECO_THREADS ?= 8
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE)/6_final.odb flow/scripts/eco_timing.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE)/6_final.odb flow/scripts/eco_timing.tcl flow/scripts/eco_fixes.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	signoff run $(CONFIG) -D variant=base -j $(JOBS) --only parasitics --out $(ECO_WORK)/signoff
 	ECO_INPUT=$(ECO_BASE)/6_final.odb ECO_GUIDES=$(ECO_BASE)/route.guide \

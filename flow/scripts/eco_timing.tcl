@@ -26,14 +26,10 @@ read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set ::env(PLATFORM_DIR) $platform
 source flow/scripts/layer_rc.tcl
+# Sign-off's parasitics, for the slews and paths that the edits below select.
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set_dont_use {sg13g2_IOPad* sg13g2_antenna* sg13g2_fill* sg13g2_decap* sg13g2_sighold sg13g2_lgcp* sg13g2_slgcp*}
-
-puts "eco: before repair, sign-off parasitics"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance
 
 # CONNECTIONS BEFORE
 # Nets whose pins change are routed again, so each net's pins are noted first.
@@ -73,6 +69,35 @@ set egress_outputs [get_ports {egr_data[*] egr_tag[*] egr_par egr_valid}]
 set_false_path -to [get_clocks egr_clk]
 set_false_path -from [get_clocks egr_clk]
 set_output_delay -clock clk -max 0.0 -add_delay $egress_outputs
+# In capture mode the scan-out muxes pass the chains' last flops to egr_data,
+# and the tester strobes them like every egress pad (capture.sdc). The flow's
+# SDC leaves those paths out (the select is free there); the ECO times the ones
+# launched on clk and clk_div2, which share the strobe's clock. Chains on
+# ing_clk and ring_clk reach the pads as listed crossings, bounded in sign-off.
+unset_path_exceptions -setup -through [get_pins -hierarchical {g_scan_out*u_cell/A1}]
+set_false_path -setup -from [get_clocks {ing_clk ring_clk tck}] -to $egress_outputs
+
+source flow/scripts/eco_fixes.tcl
+puts "eco: [eco_pad_paths [lmap port $egress_outputs { get_full_name $port }] 300 5] cells of egress pad paths set on their line"
+puts "eco: [eco_clock_pin_slew 0.16 sg13g2_buf_8] clock pin groups buffered"
+
+# Placement estimates, then sign-off's parasitics again over them: every net
+# that sign-off extracted keeps its figures, and every net that the ECO makes is
+# estimated from placement. Without the estimates the resizer took new nets as
+# bare wire loads (EST-0027); in run pass5 two of its sg13g2_buf_1 then drove
+# 0.7 mm to an SRAM address pin (1.887 ns of slew). The edits above come first
+# because the estimator refuses edits made outside its own repair commands
+# (EST-0104); the nets of the moved pad-path cells keep their old, longer,
+# figures until routing.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+puts "eco: before repair, sign-off parasitics"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
+
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps every setup path whole: on pass3 a delay chain at an ingress
@@ -91,12 +116,19 @@ set_input_delay -clock tck -min 0.0 -add_delay $tester_inputs
 set_false_path -setup -from [get_clocks tck] -to [get_clocks {clk clk_div2 ing_clk ring_clk}]
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 
-# Only new and resized cells move. Repair may have removed some of the others,
-# so they are found again by name.
+# Hold buffers and the repairs above bring new nets; their slews and loads are
+# repaired once more, and a driver still over a limit takes the next size.
+repair_design -slew_margin 20 -cap_margin 20
+puts "eco: [eco_upsize_violators] drivers upsized for their limits"
+puts "eco: [eco_clock_pins_over 0.16] clock pins over 0.16 ns at slow after repair"
+
+# Only new, resized and moved cells move. Repair may have removed some of the
+# others, so they are found again by name.
 set locked {}
 dict for {name master} $placed_before {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+  if {$name in $::eco_moved} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -119,6 +151,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to route again"
+# The clk trunk leaves its pad on a non-default rule. Rerouted by the router's
+# repair passes in run pass5, it lost the taper at the pad's pin and overlapped
+# the pad's Metal2 blockage (two shorts at sign-off). Routed afresh it gets the
+# taper, as in the flow's own routing.
+set clk_core [$block findNet clk_core]
+if {$clk_core ne "NULL" && [$clk_core getWire] ne "NULL"} {
+  odb::dbWire_destroy [$clk_core getWire]
+}
 global_route -end_incremental
 source flow/scripts/decap_fill.tcl
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
@@ -139,6 +179,25 @@ if {[check_antennas]} {
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
+
+# The router's own check at the clk pad's pin, where pass5's shorts lay.
+foreach pad_name {pad_clk} {
+  set pad [$block findInst $pad_name]
+  if {$pad eq "NULL"} continue
+  set box [[$pad findITerm p2c] getBBox]
+  set margin [eco_dbu 20]
+  set report $::env(ECO_REPORT_DIR)/eco_pad_drc_$pad_name.rpt
+  if {[catch {
+    drt::check_drc -box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] -output_file $report -marker_name eco_$pad_name
+    set markers [[$block findMarkerCategory eco_$pad_name] getMarkerCount]
+  } error]} {
+    # Sign-off's routing check judges the same place; this line only informs.
+    puts "eco: the router's check at $pad_name did not run: $error"
+  } else {
+    puts "eco: $markers router markers within 20 um of $pad_name/p2c ($report)"
+  }
+}
 
 puts "eco: after repair, sign-off parasitics on untouched nets"
 report_worst_slack -max

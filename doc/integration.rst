@@ -298,7 +298,7 @@ Hand-off files
 --------------
 
 The pinout and the BSDL are generated and committed. ``make pinout`` reads the
-routed database (run pass3 at present) and the RTL, and ``make bsdl`` reads
+routed database (run pass6 at present) and the RTL, and ``make bsdl`` reads
 the RTL's boundary-register order, the TAP's instruction codes and IDCODE, and
 the pinout. ``make bsdl-check`` regenerates the BSDL and compares it with the
 committed one, has UrJTAG parse it (Debian package urjtag), and compares its
@@ -312,11 +312,11 @@ two swapped cells, a wrong control cell, a syntax error and missing files.
 
    * - Run
      - Result
-   * - ``make pinout`` on run pass3
+   * - ``make pinout`` on run pass6
      - 72 pads, 52 signal and 20 supply
    * - ``make bsdl``
      - 72 boundary cells, 72 pins
-   * - ``make bsdl-check`` against the EXTEST simulation of the RTL
+   * - ``make bsdl-check`` against the EXTEST simulation of run pass6's routed netlist
      - pass, 72 cells agree
    * - ``make bsdl-check-test``
      - 6 of 6 cases as expected

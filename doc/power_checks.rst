@@ -224,3 +224,37 @@ The BIST window on pass3 (9,793 to 10,777 us of the zero_lag run) drew
 203.2 mW, 79.5 mW of it in the SRAMs against 8.2 mW in the workload. Its drop
 is 20.8 mV (1.736%), over sign-off's 1.6%. By the Liberty note above, the SRAM
 share is an overestimate and the true BIST power is nearer 131 mW (estimate).
+
+Results on run pass6
+--------------------
+
+Run pass6 carries TopMetal2 straps over the core (pdn.tcl, 10 um wide at a
+100 um pitch), added after pass3. ``make check-supply-em`` on pass6 checked
+1,967,264 grid segments and vias and 892,389 pieces inside cell pins, and
+fails on 8 segments:
+
+=====================  ===============  ==========  =======================================
+Net and kind           Pieces checked   Over        Worst at 1.25 times
+=====================  ===============  ==========  =======================================
+VSS Metal1 rails       829,873          8           106.2%, 0.2804 mA, rail at y 3024.00
+VDD Metal1 rails       908,526          0           45.6%
+Cell-pin pieces        892,389          0           VDD 69.4%, in a sg13g2_tiehi
+Worst other layer      (all)            0           VSS TopVia1 38.9%, VSS Metal5 36.5%
+Worst pad              12 pads          0           pad_vdd_north2, 6.4% of its strap
+=====================  ===============  ==========  =======================================
+
+The 8 segments lie on one VSS rail between x 1996.3 and 2016.9 um, beside the
+VSS via stack at x 1980 um, near the core's north edge; on pass5 (same grid,
+earlier ECO) the same place read 99.1%. The rails meet a VSS TopMetal1 strap
+every 200 um, so halving the TopMetal1 pitch over the core about halves the
+current that a rail carries to its stack; that is a grid change and needs a
+new flow run, which has not been made. The 981 Metal1 misses of pass3 are
+gone with the TopMetal2 straps.
+
+Per-rail drop at 1.25 times the workload is 10.87 mV (0.906%) on VDD and
+10.76 mV (0.896%) on VSS. The BIST window on pass6 (9,793 to 10,777 us of
+the zero_lag run, ``make ir-bist``) drew 119.7 mW against 125.1 mW at the
+workload, with 11.21 mV (0.934%) on VDD and 10.79 mV (0.899%) on VSS at 1.25
+times; sign-off's own ir check passes for both (0.747% and 0.725% against the
+locked 1.6%). SRAM power rests on the kit's typical Liberty (estimate).
+Excerpts with their generators are in runs/pass6_power.txt.

@@ -8,3 +8,4 @@ pass2,f59fb2e,detailed_route (stopped),+0.023,0.00,+0.05,0,0,,at the tree with p
 pass3,981d08f,sign-off (sealed and filled gds),-1.381,-9.509,-0.113,0,91,1311704,full sign-off: 22 checks pass; setup miss in the memory BIST compare; DRC markers AFil.g2 and TV2; IR 1.376%
 pass4,8561b01,detailed_route (stopped),,,,0,,,tree and global-route repair spent on two artifacts (scan-out mux timed against egr_clk; two-corner egress hold); stopped for pass5
 pass5,40ff7d2,sign-off (routed ECO a8f7c49; sealed and filled gds),+0.532,0.00,+0.061,0,0,,full sign-off: 22 pass; func/shift/bist/bscan slack pass; open capture egr_par -0.590; clocks 28 pins 377 ps; electrical 2 slew 29 cap; 2 Metal2 shorts at clk pad; crossings entries fixed after run
+pass6,9d90445,sign-off (routed ECO 9d90445 on base 40ff7d2; sealed and filled gds),+0.539,0.00,-0.027,0,0,,full sign-off: 25 pass; capture egr_par +0.136; clocks and slews pass; routing no marker; open bscan hold -0.027 (2 endpoints); pad board caps 10000.5 fF (lock); top_layer (tool); supply EM 8 VSS Metal1 segments 106.2%

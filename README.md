@@ -10,42 +10,59 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture is the routed ECO database of run pass5, drawn by
+The picture is the routed ECO database of run pass6, drawn by
 `scripts/layout_picture.tcl`.
 
-**Status: not signed off.** Run pass5 (flow at commit 40ff7d2, ECO at
-a8f7c49) went from synthesis through the routed ECO, seal ring and fill to a
-full sign-off: `SIGNOFF FAIL`, 22 checks pass; rtl, drc and the pass3 slack
-misses now pass but leave stale pending rows; crossings, routing, slack
-(capture egr_par only), clocks and electrical fail with the figures in
-`signoff/pending`; supply electromigration is checked by `make
-check-supply-em`. runs/pass5.rst keeps the record, runs/signoff.csv its
+**Status: not signed off; release 1.0 not made.** Run pass6 (flow at commit
+40ff7d2, routed ECO at 9d90445) went through the ECO, seal ring and fill to a
+full sign-off: `SIGNOFF FAIL`, 25 checks pass, and the four that fail are
+each in `signoff/pending` with their figure. Supply electromigration, the
+specification's completion rule, fails on one VSS rail (`make
+check-supply-em`). runs/pass6.rst keeps the record, runs/signoff.csv its
 figures. The core is 2,710 um square and the die 3,430 um square.
 
 ## Targets and results
 
-| Target (specification) | Measured, run pass5 | Command |
+Figures from run pass6 (commit 9d90445) unless the row says otherwise.
+
+| Target (specification) | Measured, run pass6 | Command |
 |---|---|---|
 | Full STM-4 payload, throughput 100% | 100% | sign-off bench |
-| Setup at slow, clk 9.708 ns, 5% OCV | +0.532 ns worst in func; every func, shift, bist and bscan item passes | sign-off slack |
-| Hold at every corner | +0.061 ns worst at fast | sign-off slack |
-| Group tracker choice and advance in one cycle | +0.756 ns at slow, no exception | `make margins` |
-| egr_ready within its clk_div2 budget | +0.568 ns at slow | `make margins` |
-| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +3.022, +2.982, +18.5 ns at slow | `make margins` |
-| Capture-mode tester strobe on the egress pads | egr_par -0.590 ns (open) | sign-off slack |
-| Static IR 1.6% (locked) | pass | sign-off ir |
-| DRC and LVS, sealed and filled | DRC no marker; LVS as in runs/pass5.rst | sign-off drc, lvs |
+| Setup at slow, clk 9.708 ns, 5% OCV | +0.539 ns worst in func; every setup item of every mode passes | sign-off slack |
+| Hold at every corner | func +0.070 ns at fast; **bscan -0.027 ns at fast, 2 EXTEST endpoints (open)** | sign-off slack |
+| Group tracker choice and advance in one cycle | +0.749 ns at slow, no exception | `make margins` |
+| egr_ready within its clk_div2 budget | +0.567 ns at slow | `make margins` |
+| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +2.979, +3.708, +18.650 ns at slow | `make margins` |
+| Capture-mode tester strobe on the egress pads | +0.136 ns (egr_par; -0.590 in pass5) | sign-off slack |
+| Clock slew 150 ps at typical | 126.6 ps worst | sign-off clocks |
+| Slew and capacitance limits | core pins all within; **28 output pads' board pins at 10,000.5 fF against 10 pF (open, locked load)** | sign-off electrical |
+| Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
+| Signals on Metal1 to Metal5 | pass (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
+| Supply EM, 60% of the LEF limit at 1.25 times peak | **8 VSS Metal1 segments over, worst 106.2% (open)**; every other layer, cut and pad within | `make check-supply-em` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.747%; VDD 0.906%, VSS 0.896% (BIST window 0.934%, 0.899%) | sign-off ir, `make report-ir`, `make ir-bist` |
+| DRC and LVS, sealed and filled | DRC no marker, LVS pass | sign-off drc, lvs |
 | Utilization 53% | 52.94% placed | `make report-utilization` |
 | Coverage, mutants | pass | sign-off coverage, mutants |
 | Scan, reset, EXTEST, MBIST on the final netlist | all pass | `make scan-sim reset-xcheck extest-sim mbist-sim` |
 
-Open in pass5: capture egr_par (-0.590 ns), 28 clock pins to 377 ps at
-typical, 2 SRAM address slews and 29 capacitance misses, 2 Metal2 shorts at
-the clk pad, the crossings entries corrected after the run (not run again),
-sign-off's routing top_layer count of bond-pad terminals (a tool limit, `make
-check-routing-layers` stands in), and supply electromigration
-(runs/pass5.rst). runs/correlation.rst explains the flow's correlation with
-sign-off.
+Open in pass6 (signoff/pending, runs/pass6.rst):
+
+- bscan hold at fast, -0.027 ns on two EXTEST endpoints from ing_data[0]: the
+  ECO's delay cells were judged on placement estimates; a hold round on
+  sign-off's parasitics of the routed ECO is the next step.
+- Supply EM: one VSS Metal1 rail at (1996 to 2017, 3024) um, 106.2% (99.1%
+  in pass5), beside a via stack; the next step is TopMetal1 straps at half
+  the pitch, a grid change and so a new flow run.
+- The output pads' board pins read 10,000.5 fF at slow: the locked 9.75 pF
+  plus the slow Liberty's 0.2505 pF of pad pin, against the tables' 10 pF
+  end. The locked load takes the pad's own as 0.25 pF; nothing in the design
+  moves this figure.
+- Sign-off's routing top_layer counts the 52 ports' terminals on the bond
+  pads (TopMetal2), as its documentation says ports count; every signal wire
+  is on Metal2 to Metal5, which `make check-routing-layers` checks in its
+  place. Tried again with signoff 1.6d on pass6.
+
+runs/correlation.rst explains the flow's correlation with sign-off.
 
 ## Using it
 

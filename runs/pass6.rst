@@ -62,10 +62,12 @@ ECO log (build/eco/eco.log)::
 The -0.39 ns after repair is egr_par on the moved cells' old (pass5)
 parasitics, which the ECO keeps until routing; sign-off reads +0.136 ns.
 
-Two ways of adding the edits failed first and are kept here: insert_buffer
-and repair_design both stopped with ``[ERROR EST-0104] inconsistent
-parasitics state`` when the estimates were made before the edits; the edits
-now come first, then the estimates, then sign-off's SPEF again.
+Two earlier tries of the same ECO stopped before routing and are kept here:
+the first ``make eco`` stopped in insert_buffer, and a trial copy of the
+script in repair_design, both with ``[ERROR EST-0104] inconsistent
+parasitics state``, because the edits came after the placement estimates.
+The edits now come first, then the estimates, then sign-off's SPEF again, and
+the clock buffers are made in the database directly.
 
 Sign-off
 --------

@@ -218,12 +218,25 @@ ring and the pad straps we expect under 10 mV, against the specification's
   via stack.
 - TopMetal1 straps run north to south over the whole core, SRAMs included, and
   end on the ring.
-- TopMetal2 straps, 10 um wide at 100 um pitch, run east to west across the
+- TopMetal2 straps, 20 um wide at 100 um pitch, run east to west across the
   core and join every TopMetal1 strap they cross. Without them the current
   that flows east or west between TopMetal1 straps had only the followpins,
   and 845 followpin pieces beside the SRAM columns read up to 231% of their
   derated limit at 1.25 times the workload (run pass3, ``make
-  check-supply-em``).
+  check-supply-em``). At 10 um wide, one VSS followpin 50 um below the north
+  VSS pad at x = 1977 um still read 106.2% (run pass6): current that converges
+  on that pad runs east to west in the followpins between the TopMetal1 straps
+  at x = 1980 and 2080 um. Sign-off's drop analysis joins each standard cell's
+  supply pin to the rail nodes under it through 1 milliohm, so in its current
+  table a rail between two straps conducts almost as a short, and its few
+  short pieces between cell pins take the whole lateral current. The straps
+  are 20 um wide, and their offset moved from 50 to 45 um, so that the
+  northmost VDD strap stays 15 um clear of the VSS ring. On the pass6 database
+  with only the TopMetal2 straps redrawn this way, the same followpin reads
+  96.1% (an experiment made outside the flow; the closing run's figure is in
+  runs/). Closer TopMetal1 straps were tried the same way and made it worse
+  (115.6% with a second strap of each net 25 um east of each strap), since a
+  strap fed near the pad then lies closer to the piece.
 - Over each SRAM a macro grid of Metal5 straps runs east to west, crossing the
   Metal4 pins VDD!, VDDARRAY! and VSS! with Via4 and joining the TopMetal1 straps
   with TopVia1. No Metal5 strap lies over the channels, whose Metal5 is left to

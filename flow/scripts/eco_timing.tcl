@@ -114,7 +114,11 @@ set tester_inputs [get_ports {ing_data[*] ing_dp ing_spe ing_v1 ing_v5 egr_ready
 set_input_delay -clock tck -max 20.0 -add_delay $tester_inputs
 set_input_delay -clock tck -min 0.0 -add_delay $tester_inputs
 set_false_path -setup -from [get_clocks tck] -to [get_clocks {clk clk_div2 ing_clk ring_clk}]
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_gate_cloning
+# The delay cells for these paths are judged on placement estimates of their
+# new nets. On run pass6, with a 0.05 ns margin, ing_data[0] into its boundary
+# cell came out 0.077 ns shorter once routed and missed hold by 0.027 ns at
+# fast, so this repair keeps 0.15 ns. As above, it may not break a setup path.
+repair_timing -hold -hold_margin 0.15 -skip_buffer_removal -skip_gate_cloning
 
 # Hold buffers and the repairs above bring new nets; their slews and loads are
 # repaired once more, and a driver still over a limit takes the next size.

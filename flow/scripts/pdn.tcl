@@ -23,8 +23,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.0 -offset 20.0 
   -extend_to_core_ring
 # TopMetal2 straps run east to west across the core. Without them the lateral
 # current between TopMetal1 straps flows in the Metal1 followpins, which then
-# exceed their electromigration limit beside the SRAM columns.
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 50.0
+# exceed their electromigration limit beside the SRAM columns. At 10 um the VSS
+# followpin below the north VSS pad still read 106.2% (run pass6); at 20 um the
+# same database reads 96.1% (doc/floorplan.rst). The 45 um offset keeps the
+# northmost VDD strap 15 um clear of the VSS ring; at 50 um pdngen drops it.
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 100.0 -offset 45.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

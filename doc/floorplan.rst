@@ -233,8 +233,8 @@ ring and the pad straps we expect under 10 mV, against the specification's
   are 20 um wide, and their offset moved from 50 to 45 um, so that the
   northmost VDD strap stays 15 um clear of the VSS ring. On the pass6 database
   with only the TopMetal2 straps redrawn this way, the same followpin reads
-  96.1% (an experiment made outside the flow; the closing run's figure is in
-  runs/). Closer TopMetal1 straps were tried the same way and made it worse
+  96.1% (an experiment made outside the flow), and run pass7, built with
+  these straps, reads 90.6% there (runs/pass7.rst). Closer TopMetal1 straps were tried the same way and made it worse
   (115.6% with a second strap of each net 25 um east of each strap), since a
   strap fed near the pad then lies closer to the piece.
 - Over each SRAM a macro grid of Metal5 straps runs east to west, crossing the

@@ -245,11 +245,17 @@ Worst pad              12 pads          0           pad_vdd_north2, 6.4% of its 
 
 The 8 segments lie on one VSS rail between x 1996.3 and 2016.9 um, beside the
 VSS via stack at x 1980 um, near the core's north edge; on pass5 (same grid,
-earlier ECO) the same place read 99.1%. The rails meet a VSS TopMetal1 strap
-every 200 um, so halving the TopMetal1 pitch over the core about halves the
-current that a rail carries to its stack; that is a grid change and needs a
-new flow run, which has not been made. The 981 Metal1 misses of pass3 are
-gone with the TopMetal2 straps.
+earlier ECO) the same place read 99.1%. The rail meets a VSS TopMetal1 strap
+every 100 um (x 1980, 2080 and 2180 um; an earlier version of this page said
+200 um, which was wrong). The cells along it draw a few microamperes each;
+the current is the east-to-west flow toward the north VSS pad at x 1977 um,
+which sign-off's analysis passes through the rail because it ties each cell's
+supply pin to the rail nodes under it through 1 milliohm, as described for
+pass3 above. Its voltage table rises by 0.3 mV from the stack at x 1980 um to
+the one at 2080 um along that rail, and the 0.2 to 2.4 um rail pieces between
+cell pins carry the flow. The 981 Metal1 misses of pass3 are gone with the
+TopMetal2 straps. How the grid was changed after pass6 is in Floorplan and
+power grid, Power grid.
 
 Per-rail drop at 1.25 times the workload is 10.87 mV (0.906%) on VDD and
 10.76 mV (0.896%) on VSS. The BIST window on pass6 (9,793 to 10,777 us of
@@ -258,3 +264,28 @@ workload, with 11.21 mV (0.934%) on VDD and 10.79 mV (0.899%) on VSS at 1.25
 times; sign-off's own ir check passes for both (0.747% and 0.725% against the
 locked 1.6%). SRAM power rests on the kit's typical Liberty (estimate).
 Excerpts with their generators are in runs/pass6_power.txt.
+
+Results on run pass7
+--------------------
+
+Run pass7 carries the TopMetal2 straps at 20 um and a 45 um offset (Floorplan
+and power grid, Power grid); the rest of the grid and every cell below it
+are as in pass6 but for the ECO's cells. The EM check (scripts/check_supply_em.py
+with the arguments of ``make check-supply-em``) on pass7 checked 1,971,383
+grid segments and vias and 889,067 pieces inside cell pins, and passes:
+
+=====================  ===============  ==========  =======================================
+Net and kind           Pieces checked   Over        Worst at 1.25 times
+=====================  ===============  ==========  =======================================
+VSS Metal1 rails       831,599          0           90.6%, 0.2391 mA, rail at y 3024.00
+VDD Metal1 rails       906,582          0           38.8%
+Cell-pin pieces        889,067          0           VSS 68.2%, in a sg13g2_buf_1
+Worst other layer      (all)            0           VSS TopVia1 40.8%, VSS TopMetal1 33.6%
+=====================  ===============  ==========  =======================================
+
+The worst piece is the one that read 106.2% in pass6, now at 90.6%. Per-rail
+drop at 1.25 times the workload (125.1 mW) is 11.23 mV (0.936%) on VDD and
+9.93 mV (0.827%) on VSS. The BIST-window drop was not rerun on pass7 before
+this page was written. Excerpts with their generators are in
+runs/pass7_power.txt.
+

@@ -130,7 +130,8 @@ Own checks on this run
   Metal1 row rail at y = 3024.0 um between x = 1996.3 and 2016.9 um, beside
   the VSS via stack at x = 1980 um, worst 106.2% (0.2804 mA against
   0.2640 mA). It read 99.1% in pass5. The rail meets a VSS TopMetal1 strap
-  every 200 um; the cells on the two rows it serves near the stack are
+  every 100 um (this record first said 200 um, which was wrong; see Power,
+  IR and electromigration checks, Results on run pass6); the cells on the two rows it serves near the stack are
   demapper registers and their gates, and against the base run 13 cells are
   new and 11 gone in the 85 um beside the stack (decap, fill and ECO
   cells); which of them raised the current was not traced. Every other layer, cut and pad join is

@@ -285,7 +285,9 @@ Worst other layer      (all)            0           VSS TopVia1 40.8%, VSS TopMe
 
 The worst piece is the one that read 106.2% in pass6, now at 90.6%. Per-rail
 drop at 1.25 times the workload (125.1 mW) is 11.23 mV (0.936%) on VDD and
-9.93 mV (0.827%) on VSS. The BIST-window drop was not rerun on pass7 before
-this page was written. Excerpts with their generators are in
+9.93 mV (0.827%) on VSS. The BIST window (``make ir-bist``, 9,793 to
+10,777 us of the zero_lag run) drew 119.7 mW, with 11.39 mV (0.949%) on VDD
+and 10.02 mV (0.835%) on VSS at 1.25 times; sign-off's own ir check passes
+(0.759%). SRAM power rests on the kit's typical Liberty (estimate). Excerpts with their generators are in
 runs/pass7_power.txt.
 

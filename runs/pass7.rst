@@ -103,11 +103,14 @@ Own checks on this run
   VSS TopVia1 40.8%. Excerpt in runs/pass7_power.txt.
 - ``make report-ir``: VDD 0.936%, VSS 0.827% at 1.25 times the workload
   power (125.1 mW) against 2%; sign-off's ir 0.749% against 1.6%.
+- ``make ir-bist`` (memory BIST window, all 13 SRAMs in turn, 9,793 to
+  10,777 us of the zero_lag run): 119.7 mW, VDD 0.949%, VSS 0.835% at 1.25
+  times; sign-off's ir check passes (0.759%). SRAM power rests on the kit's
+  typical Liberty (estimate).
 
 Not done
 --------
 
-``make ir-bist`` was started on pass7 at 20:32 and had not finished when the
-session had to land; ``make views`` was not run on pass7. The layout
+``make views`` was not run on pass7. The layout
 picture, pinout and BSDL in the repository are still pass6's; the layout
 differs only in the TopMetal2 straps and the ECO's cells.

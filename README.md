@@ -42,7 +42,7 @@ Figures from run pass7 (commit ee11afc) unless the row says otherwise.
 | Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
 | Signals on Metal1 to Metal5 | pass (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
 | Supply EM, 60% of the LEF limit at 1.25 times peak | pass: worst VSS Metal1 90.6% (106.2% in pass6); every layer, cut and pad within | `make check-supply-em` |
-| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.749%; VDD 0.936%, VSS 0.827% (BIST window: 0.934%, 0.899% on pass6; not rerun) | sign-off ir, `make report-ir`, `make ir-bist` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.749%; VDD 0.936%, VSS 0.827% (BIST window 0.949%, 0.835%) | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS pass | sign-off drc, lvs |
 | Utilization 53% | 52.94% placed | `make report-utilization` |
 | Coverage, mutants | pass | sign-off coverage, mutants |

@@ -53,11 +53,14 @@ Open in pass7 (signoff/pending, runs/pass7.rst):
 - bscan hold at fast, -0.016 ns on three EXTEST endpoints (ing_v1 into its
   boundary cell). The ECO repairs this hold on placement estimates of its new
   delay cells' nets; a 0.15 ns margin there (0.05 ns in pass6) still left
-  0.17 ns between the estimate and the routed figure. Next: a second ECO
-  stage that repairs hold on sign-off's parasitics of the routed ECO.
+  0.17 ns between the estimate and the routed figure. The ECO now has a
+  second round (mk/eco.mk, flow/scripts/eco_signoff.tcl): sign-off extracts
+  the first round's routed chip, each mode is timed at slow and fast as
+  sign-off times it, and an endpoint under 0.05 ns of hold gets a delay cell
+  beside it. Run pass8 is its first run.
 - Capture-mode egr_par, -0.013 ns at slow (+0.136 ns in pass6): the ECO's
-  larger hold repair rerouted 1,145 nets and moved this pad path. The same
-  second stage is the next step.
+  larger hold repair rerouted 1,145 nets and moved this pad path. The second
+  round buffers an output pad under 0.05 ns of setup at its driver.
 - The output pads' board pins read 10,000.5 fF at slow: the locked 9.75 pF
   plus the slow Liberty's 0.2505 pF of pad pin, against the tables' 10 pF
   end. The locked load takes the pad's own as 0.25 pF; nothing in the design

@@ -59,8 +59,10 @@ check-routing-layers: $(RESULTS)/6_final.odb
 	ROUTED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_routing_layers.tcl
 
 # SIGN-OFF
+# The run of a commit writes its own figures to runs/signoff.csv, which the
+# record check of later working runs compares against.
 signoff: $(GDS_SEALED)
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) -j $(JOBS) --record
 
 clean:
 	rm -rf build/flow build/signoff

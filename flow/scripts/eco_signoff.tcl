@@ -150,14 +150,20 @@ foreach line $left {
 puts "eco2: $added delay cells, $buffered pad buffers"
 
 # Room for the new cells: the decap cells within two rows and 24 um of each
-# are taken out. Filler cells close the gaps after routing.
+# are taken out. Filler cells close the gaps after routing. insert_buffer puts
+# a cell in the hierarchy of its load and numbers its name
+# (u_boundary/eco2_hold_236008 in run pass8), so the new cells are found by
+# the part of the name in between, and must all be found.
 set room [eco_dbu 24]
 set rows [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set windows {}
 foreach inst [$block getInsts] {
-  if {![string match eco2_* [$inst getName]]} continue
+  if {![string match *eco2_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend windows [list [expr {$x - $room}] [expr {$y - $rows}] [expr {$x + $room}] [expr {$y + $rows}]]
+}
+if {[llength $windows] != $added + $buffered} {
+  error "eco2: [llength $windows] new cells found by name, [expr {$added + $buffered}] made"
 }
 set decaps_out 0
 foreach inst [$block getInsts] {
@@ -177,7 +183,7 @@ puts "eco2: $decaps_out decap cells taken out beside the new cells"
 # Only the new cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match eco2_* [$inst getName]]} continue
+  if {[string match *eco2_* [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

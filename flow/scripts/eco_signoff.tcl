@@ -206,6 +206,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco2: $touched nets to route again"
+# The clk trunk leaves its pad on a non-default rule. The router's repair
+# passes reroute neighbours and trunks too; in run pass8 they took the trunk's
+# taper at the pad's pin and left two Metal2 shorts with the pad (1714.8,
+# 319.9 um), as in pass5. Routed afresh, as in the first round, it keeps the
+# taper.
+set clk_core [$block findNet clk_core]
+if {$clk_core ne "NULL" && [$clk_core getWire] ne "NULL"} {
+  odb::dbWire_destroy [$clk_core getWire]
+  puts "eco2: route again: clk_core"
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco2_route_drc.rpt -droute_end_iter 30 -verbose 1
 
@@ -222,4 +232,18 @@ if {[check_antennas]} {
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
+
+# The router's own check at the clk pad's pin; sign-off's routing check judges
+# the same place, so a marker here stops the round.
+set pad [$block findInst pad_clk]
+set box [[$pad findITerm p2c] getBBox]
+set margin [eco_dbu 20]
+drt::check_drc -box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+  [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] \
+  -output_file $::env(ECO_REPORT_DIR)/eco2_pad_drc_pad_clk.rpt -marker_name eco2_pad_clk
+set markers [[$block findMarkerCategory eco2_pad_clk] getMarkerCount]
+puts "eco2: $markers router markers within 20 um of pad_clk/p2c"
+if {$markers != 0} {
+  error "eco2: $markers router markers at the clk pad ($::env(ECO_REPORT_DIR)/eco2_pad_drc_pad_clk.rpt)"
+}
 write_db $::env(ECO_OUTPUT)

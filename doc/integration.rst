@@ -298,7 +298,7 @@ Hand-off files
 --------------
 
 The pinout and the BSDL are generated and committed. ``make pinout`` reads the
-routed database (run pass6 at present) and the RTL, and ``make bsdl`` reads
+routed database (run pass8 at present) and the RTL, and ``make bsdl`` reads
 the RTL's boundary-register order, the TAP's instruction codes and IDCODE, and
 the pinout. ``make bsdl-check`` regenerates the BSDL and compares it with the
 committed one, has UrJTAG parse it (Debian package urjtag), and compares its
@@ -312,17 +312,16 @@ two swapped cells, a wrong control cell, a syntax error and missing files.
 
    * - Run
      - Result
-   * - ``make pinout`` on run pass6
+   * - ``make pinout`` on run pass8
      - 72 pads, 52 signal and 20 supply
    * - ``make bsdl``
      - 72 boundary cells, 72 pins
-   * - ``make bsdl-check`` against the EXTEST simulation of run pass6's routed netlist
+   * - ``make bsdl-check`` against the EXTEST simulation of run pass8's routed netlist
      - pass, 72 cells agree
    * - ``make bsdl-check-test``
      - 6 of 6 cases as expected
 
-The check has not yet been run against the EXTEST simulation of the routed
-netlist. UrJTAG accepts the BSDL but warns once for each BYPASS code after the
+UrJTAG accepts the BSDL but warns once for each BYPASS code after the
 first, because it keeps only one code for an instruction.
 
 Known limits

@@ -291,3 +291,25 @@ and 10.02 mV (0.835%) on VSS at 1.25 times; sign-off's own ir check passes
 (0.759%). SRAM power rests on the kit's typical Liberty (estimate). Excerpts with their generators are in
 runs/pass7_power.txt.
 
+
+Results on run pass8
+--------------------
+
+Run pass8 has pass7's grid; its cells differ by the ECO's second round
+(seven delay cells, one pad buffer, 251 decap cells fewer). ``make
+check-supply-em`` on pass8 checked 1,970,072 grid segments and vias and
+887,933 pieces inside cell pins, and passes:
+
+=====================  ===============  ==========  =======================================
+Net and kind           Pieces checked   Over        Worst at 1.25 times
+=====================  ===============  ==========  =======================================
+VSS Metal1 rails       831,021          0           90.6%, 0.2391 mA, rail at y 3024.00
+VDD Metal1 rails       905,849          0           38.8%
+Cell-pin pieces        887,933          0           VSS 68.2%, in a sg13g2_buf_1
+Worst other layer      (all)            0           VSS TopVia1 40.8%, VSS TopMetal1 33.6%
+=====================  ===============  ==========  =======================================
+
+Per-rail drop at 1.25 times the workload (125.1 mW) is 11.23 mV (0.936%)
+on VDD and 9.93 mV (0.827%) on VSS; sign-off's own ir check reads 0.749%.
+SRAM power rests on the kit's typical Liberty (estimate). Excerpts with
+their generators are in runs/pass8_power.txt.

@@ -67,6 +67,16 @@ Fixes
 - The routed ECO (``make eco``) reads sign-off's own SPEF of each corner, from
   ``signoff run --only parasitics`` on the routed base run, so its view of
   every untouched net is sign-off's.
+- The ECO's second round (mk/eco.mk) times the routed first round as sign-off
+  does: sign-off's parasitics of that database, one mode's SDC and one
+  corner's Liberty a session, every real clock propagated, on-chip variation
+  and the recovery, removal and gated-clock checks
+  (flow/scripts/eco_signoff_find.tcl). On pass7's ECO database, with the
+  parasitics of pass7's sign-off of record, it read bscan hold -0.0165,
+  -0.0141 and -0.0037 ns at fast and capture egr_par -0.0135 ns at slow,
+  where that sign-off read -0.016 ns (3 endpoints) and -0.013 ns. Its delay cells and
+  pad buffers (flow/scripts/eco_signoff.tcl) are chosen on those figures,
+  not on placement estimates.
 
 A flow-only slew limit of 0.8 ns in the SDC, tried first, made the
 timing-driven placer stop on an assertion in OpenSTA's required-time search

@@ -104,14 +104,17 @@ and the tracker loop (+0.747 ns) are pass7's figures; the worst hold is now
 the egress output egr_valid at fast (+0.060 ns), since the delay cell in
 front of u_tap/bist_shift[6] took away pass7's +0.038 ns.
 
-The shorts are new. The second round's detailed routing reroutes the
-neighbours of the nets it repairs, the clk trunk among them: the trunk lost
-its taper at the pad's pin and overlapped the pad's Metal2 blockage, as the
-first round's repair passes did in run pass5. The first round routes the
-trunk afresh for that reason, and the second round did not. Commit e29f3b8
-routes it afresh in the second round too and stops the round on any router
-marker within 20 um of the pad's pin; run pass9 is the second round again
-with that change.
+The shorts are new. pass7, built to the end of the first ECO round exactly
+as pass8, had none; the second round's detailed routing reroutes the
+neighbours of the nets it repairs, and sign-off found the shorts where
+pass5's first round had left two between the same net and pad (pass5: the
+trunk had lost its taper at the pad's pin). The first round routes the trunk
+afresh for that reason, and the second round did not. Commit e29f3b8 routes
+it afresh in the second round too; run pass9 is the second round again with
+that change. The router's own check (drt::check_drc within 20 um of the
+pad's pin), run by hand on pass8's database, found no marker there, so it
+cannot guard this place; e29f3b8 stopped the round on its markers, and the
+commit after it keeps the check as a log line only.
 
 Margins (``make margins`` on pass8's sign-off output,
 runs/pass8_margins_slow.txt and runs/pass8_margins_fast.txt): tracker grant

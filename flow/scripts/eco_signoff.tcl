@@ -233,8 +233,9 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
 
-# The router's own check at the clk pad's pin; sign-off's routing check judges
-# the same place, so a marker here stops the round.
+# The router's own check at the clk pad's pin. It only informs: on pass8's
+# database it found no marker where sign-off's routing check found the two
+# shorts, so sign-off's check is the one that judges this place.
 set pad [$block findInst pad_clk]
 set box [[$pad findITerm p2c] getBBox]
 set margin [eco_dbu 20]
@@ -243,7 +244,4 @@ drt::check_drc -box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $m
   -output_file $::env(ECO_REPORT_DIR)/eco2_pad_drc_pad_clk.rpt -marker_name eco2_pad_clk
 set markers [[$block findMarkerCategory eco2_pad_clk] getMarkerCount]
 puts "eco2: $markers router markers within 20 um of pad_clk/p2c"
-if {$markers != 0} {
-  error "eco2: $markers router markers at the clk pad ($::env(ECO_REPORT_DIR)/eco2_pad_drc_pad_clk.rpt)"
-}
 write_db $::env(ECO_OUTPUT)

@@ -57,10 +57,10 @@ Open in pass8 (signoff/pending, runs/pass8.rst):
 - Two Metal2 shorts between clk_core and pad_clk at (1714.8, 319.9) um. The
   ECO's second round (seven delay cells for the EXTEST and TAP hold, one pad
   buffer for egr_par) reroutes only 16 nets, but its detailed routing also
-  repairs their neighbours, and it took the clk trunk's taper at the pad's
-  pin, as the first round's did in run pass5. Commit e29f3b8 routes the
-  trunk afresh in the second round, as the first round does, and stops the
-  round on a router marker at the pad; run pass9 is that change.
+  reroutes their neighbours; pass7, identical up to that round, had no
+  short there. Commit e29f3b8 routes the clk trunk afresh in the second
+  round, as the first round does since pass5's shorts at the same place;
+  run pass9 is that change.
 - The output pads' board pins read 10,000.5 fF at slow: the locked 9.75 pF
   plus the slow Liberty's 0.2505 pF of pad pin, against the tables' 10 pF
   end. The locked load takes the pad's own as 0.25 pF; nothing in the design

@@ -313,3 +313,8 @@ Per-rail drop at 1.25 times the workload (125.1 mW) is 11.23 mV (0.936%)
 on VDD and 9.93 mV (0.827%) on VSS; sign-off's own ir check reads 0.749%.
 SRAM power rests on the kit's typical Liberty (estimate). Excerpts with
 their generators are in runs/pass8_power.txt.
+
+Run pass9 (pass8's build with the clk trunk rerouted at its pad) gives the
+same figures: 1,970,072 segments and vias and 887,933 cell-pin pieces, none
+over, worst VSS Metal1 90.6%; VDD 0.936% and VSS 0.827% at 1.25 times
+(runs/pass9_power.txt).

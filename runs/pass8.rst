@@ -145,5 +145,12 @@ Own checks on this run
   power (125.1 mW) against 2%; sign-off's ir 0.749% against 1.6%. SRAM power
   rests on the kit's typical Liberty (estimate).
 
+- ``make ir-bist`` ran from 02:34 to 02:55 on the pass8 clone, but at 02:50
+  run pass9 wrote its own routed database over pass8's, and sign-off's
+  record of the BIST run names pass9's (sha256 60f887ee42e8, pass8's is
+  520898114a8d): its power came from one database and its grid from the
+  other. Its figures (119.7 mW, VDD 0.949%, VSS 0.835% at 1.25 times, the
+  same as pass7's) are therefore not recorded as this run's.
+
 The layout picture (doc/images/layout.png) is pass8's routed database,
 drawn by scripts/layout_picture.tcl.

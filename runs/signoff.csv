@@ -5,11 +5,11 @@ truckee_ddc,core_area_um2,7.33348e+06
 truckee_ddc,die_area_um2,1.17649e+07
 truckee_ddc,excepted_endpoints,11175
 truckee_ddc,exceptions,45
-truckee_ddc,hold_slack_ns,0.060066
+truckee_ddc,hold_slack_ns,0.060067
 truckee_ddc,max_delays_ns,175.136
 truckee_ddc,period_ns,9.708
 truckee_ddc,power_mw,125.143
-truckee_ddc,setup_slack_ns,0.206195
+truckee_ddc,setup_slack_ns,0.206208
 truckee_ddc,synth_cells,57326
 truckee_ddc,timed_endpoints,84624
 truckee_ddc,wire_length_um,5.08897e+06

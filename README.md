@@ -11,27 +11,29 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 ![Routed chip](doc/images/layout.png)
 
 The picture is the routed ECO database of run pass8, drawn by
-`scripts/layout_picture.tcl`.
+`scripts/layout_picture.tcl`; pass9 differs from it only in the clk trunk's
+route at its pad.
 
-**Status: not signed off; release 1.0 not made.** Run pass8 (`make signoff`
-on a clean clone of commit 3279aff, resumed at the ECO's second round with
-commit b2f7c6d) built the chip from synthesis through the flow, the routed
-ECO in two rounds, seal ring and fill, and signed it off in full:
-`SIGNOFF FAIL`, 26 checks pass. Every timing item passes (worst setup
-+0.206 ns, worst hold +0.060 ns), and supply electromigration, the
+**Status: `SIGNOFF OPEN`, not signed off; release 1.0 not made.** Run pass9
+signed the chip off in full: 26 checks pass, and what fails is on
+`signoff/pending`: the 28 output pads' board pins at the locked load, and
+sign-off's routing top_layer row ('tool:'). Every timing item passes (worst
+setup +0.206 ns, worst hold +0.060 ns), and supply electromigration, the
 specification's completion rule, passes (`make check-supply-em`, worst
-90.6%). Routing fails on two Metal2 shorts between the clk trunk and its pad,
-which the ECO's second round made and which commit e29f3b8 addresses (run
-pass9); two items stay open on the locked load and on a 'tool:' row, each in
-`signoff/pending` with its figure. runs/pass8.rst keeps the record,
-runs/signoff.csv its figures. The core is 2,710 um square and the die
-3,430 um square.
+90.6%). Pass9 is not one clean `make signoff`: it is run pass8's build
+(`make signoff` on a clean clone of commit 3279aff, resumed at the ECO's
+second round with b2f7c6d) continued from that round with commit e29f3b8,
+whose change removed pass8's two Metal2 shorts at the clk pad. The release
+run, one `make signoff` on a clean checkout, is still to be made.
+runs/pass9.rst and runs/pass8.rst keep the records, runs/signoff.csv
+pass9's figures. The core is 2,710 um square and the die 3,430 um square.
 
 ## Targets and results
 
-Figures from run pass8 (commit b2f7c6d) unless the row says otherwise.
+Figures from run pass9 (commit e29f3b8, on pass8's build) unless the row
+says otherwise.
 
-| Target (specification) | Measured, run pass8 | Command |
+| Target (specification) | Measured, run pass9 | Command |
 |---|---|---|
 | Full STM-4 payload, throughput 100% | 100% | sign-off bench |
 | Setup at slow, clk 9.708 ns, 5% OCV | +0.524 ns worst in func; capture +0.206 ns (egr_tag[4]; egr_par +0.355, -0.013 in pass7); every setup item passes | sign-off slack |
@@ -44,7 +46,7 @@ Figures from run pass8 (commit b2f7c6d) unless the row says otherwise.
 | Slew and capacitance limits | core pins all within; **28 output pads' board pins at 10,000.5 fF against 10 pF (open, locked load)** | sign-off electrical |
 | Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
 | Signals on Metal1 to Metal5 | pass (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
-| Routing clean | **2 Metal2 shorts, clk_core against pad_clk (open, run pass9)** | sign-off routing |
+| Routing clean | no router violation (pass8: 2 Metal2 shorts at the clk pad) | sign-off routing |
 | Supply EM, 60% of the LEF limit at 1.25 times peak | pass: worst VSS Metal1 90.6%; every layer, cut and pad within | `make check-supply-em` |
 | Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.749%; VDD 0.936%, VSS 0.827% (BIST window, pass7: 0.949%, 0.835%) | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS pass | sign-off drc, lvs |
@@ -52,15 +54,8 @@ Figures from run pass8 (commit b2f7c6d) unless the row says otherwise.
 | Coverage, mutants | pass | sign-off coverage, mutants |
 | Scan, reset, EXTEST, MBIST on the final netlist | all pass | `make scan-sim reset-xcheck extest-sim mbist-sim` |
 
-Open in pass8 (signoff/pending, runs/pass8.rst):
+Open in pass9 (signoff/pending, runs/pass9.rst):
 
-- Two Metal2 shorts between clk_core and pad_clk at (1714.8, 319.9) um. The
-  ECO's second round (seven delay cells for the EXTEST and TAP hold, one pad
-  buffer for egr_par) reroutes only 16 nets, but its detailed routing also
-  reroutes their neighbours; pass7, identical up to that round, had no
-  short there. Commit e29f3b8 routes the clk trunk afresh in the second
-  round, as the first round does since pass5's shorts at the same place;
-  run pass9 is that change.
 - The output pads' board pins read 10,000.5 fF at slow: the locked 9.75 pF
   plus the slow Liberty's 0.2505 pF of pad pin, against the tables' 10 pF
   end. The locked load takes the pad's own as 0.25 pF; nothing in the design
@@ -68,7 +63,7 @@ Open in pass8 (signoff/pending, runs/pass8.rst):
 - Sign-off's routing top_layer counts the 52 ports' terminals on the bond
   pads (TopMetal2), as its documentation says ports count; every signal wire
   is on Metal2 to Metal5, which `make check-routing-layers` checks in its
-  place. Tried again with signoff 1.6d on pass6, pass7 and pass8.
+  place. Tried again with signoff 1.6d on pass6 to pass9.
 
 runs/correlation.rst explains the flow's correlation with sign-off.
 

@@ -11,6 +11,8 @@ IHP SG13G2, with about 31,000 standard cells, 13 kit SRAMs and 72 pads, and
 runs its core at 103 MHz. What is seen at the pins and registers is given in
 the interface note (doc/interface.rst); this note gives the design behind it.
 
+This note describes release 1.0 of the design.
+
 Data rates
 ----------
 

@@ -18,7 +18,7 @@ UTILIZATION_ODB ?= $(CHECKS_PLACED)
 UTILIZATION_MIN ?= 50
 UTILIZATION_MAX ?= 53
 
-.PHONY: checks check-supply-em report-ir report-utilization ir-bist test-checks margins
+.PHONY: checks check-supply-em report-ir report-utilization ir-bist test-checks margins pad-timing
 
 checks: check-supply-em report-ir report-utilization
 
@@ -62,3 +62,18 @@ margins:
 	    > $(CHECKS_DIR)/margins_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/margins_$$corner.log; exit 1; }; \
 	  cat $(CHECKS_DIR)/margins_$$corner.txt; \
 	done
+
+# Worst setup and hold slack at every signal pad, in each mode at the slow and
+# fast corners, one corner a session, from sign-off's own database, Liberty and
+# parasitics (doc/integration.rst, Pad timing).
+PAD_MODES ?= func shift capture bist bscan
+
+pad-timing:
+	mkdir -p $(CHECKS_DIR)
+	for mode in $(PAD_MODES); do for corner in slow fast; do \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) MARGIN_CORNER=$$corner MARGIN_MODE=$$mode MARGIN_WHAT=pads \
+	    MARGIN_REPORT=$(CHECKS_DIR)/pads_$${mode}_$$corner.txt \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/report_margins.tcl \
+	    > $(CHECKS_DIR)/pads_$${mode}_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/pads_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(CHECKS_DIR)/pads_*_slow.txt $(CHECKS_DIR)/pads_*_fast.txt

@@ -1,6 +1,8 @@
 # Worst paths of the named one-cycle risks and the port budgets, from a sign-off
 # run's own database, Liberty and parasitics, one corner a session. Reads
 # SIGNOFF_OUT, MARGIN_CORNER (slow or fast), MARGIN_MODE and MARGIN_REPORT.
+# With MARGIN_WHAT = pads it writes instead the worst setup and hold path of
+# every signal pad in that mode, for the integration note.
 set out $::env(SIGNOFF_OUT)
 set mode $::env(MARGIN_MODE)
 set corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typical typ_1p20V_25C} $::env(MARGIN_CORNER)]
@@ -42,6 +44,53 @@ proc section {title args} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+proc pad_row {port} {
+  upvar report report
+  if {[get_property $port direction] eq "input"} {
+    set args [list -from $port]
+  } else {
+    set args [list -to $port]
+  }
+  set row [format "%-14s %-6s" [get_full_name $port] [get_property $port direction]]
+  set timed 0
+  foreach check {max min} {
+    set paths [find_timing_paths -path_delay $check {*}$args -sort_by_slack -group_path_count 1]
+    set path [lindex $paths 0]
+    if {$path eq "" || [get_property $path slack] eq "INF"} {
+      append row [format " %9s %-10s" "-" "untimed"]
+      continue
+    }
+    set timed 1
+    set clock [get_property $path endpoint_clock]
+    append row [format " %9.3f %-10s" [get_property $path slack] \
+      [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_full_name $clock]}]]
+  }
+  puts $report $row
+  return $timed
+}
+
+if {[info exists ::env(MARGIN_WHAT)] && $::env(MARGIN_WHAT) eq "pads"} {
+  set clock_ports {clk ing_clk ring_clk tck}
+  puts $report "# Worst setup and hold slack (ns) at each signal pad: $mode mode, $corner."
+  puts $report "# 'untimed': no constrained path at this pad in this mode. Clock pads are left out."
+  puts $report [format "%-14s %-6s %9s %-10s %9s %-10s" pad dir setup clock hold clock]
+  set timed_pads 0
+  set by_name [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $clock_ports $name] < 0} { dict set by_name $name $port }
+  }
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    incr timed_pads [pad_row [dict get $by_name $name]]
+  }
+  if {$timed_pads == 0} {
+    error "margins: no timed path at any pad in $mode at $corner"
+  }
+  close $report
+  puts "margins: pads in $mode at $corner, $timed_pads timed, written to $::env(MARGIN_REPORT)"
+  exit 0
+}
+
 section "group tracker grant loop" -to [get_pins -hierarchical {u_core/u_group_tracker/granted_pointer*/D u_core/u_group_tracker/grant_onehot*/D}]
 section "egr_ready into its capture register" -from [get_ports egr_ready] \
   -to [get_pins -hierarchical u_core/u_egress_packer/egr_ready_seen*/D]

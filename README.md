@@ -14,7 +14,13 @@ The picture is the routed ECO database of run pass8, drawn by
 `scripts/layout_picture.tcl`; pass9 differs from it only in the clk trunk's
 route at its pad.
 
-**Status: `SIGNOFF OPEN`, not signed off; release 1.0 not made.** Run pass9
+**Release 1.0.** This commit is release 1.0 of truckee-ddc: RTL, constraints,
+floorplan, flow and sign-off configuration as they are released. The release
+run, one `make signoff` on a clean checkout of this commit, records its
+figures in runs/ and in this README; until that record lands, the figures
+below are run pass9's.
+
+**Status at pass9: `SIGNOFF OPEN`, not signed off.** Run pass9
 signed the chip off in full: 26 checks pass, and what fails is on
 `signoff/pending`: the 28 output pads' board pins at the locked load, and
 sign-off's routing top_layer row ('tool:'). Every timing item passes (worst
@@ -23,8 +29,7 @@ specification's completion rule, passes (`make check-supply-em`, worst
 90.6%). Pass9 is not one clean `make signoff`: it is run pass8's build
 (`make signoff` on a clean clone of commit 3279aff, resumed at the ECO's
 second round with b2f7c6d) continued from that round with commit e29f3b8,
-whose change removed pass8's two Metal2 shorts at the clk pad. The release
-run, one `make signoff` on a clean checkout, is still to be made.
+whose change removed pass8's two Metal2 shorts at the clk pad.
 runs/pass9.rst and runs/pass8.rst keep the records, runs/signoff.csv
 pass9's figures. The core is 2,710 um square and the die 3,430 um square.
 

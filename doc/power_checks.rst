@@ -318,3 +318,20 @@ Run pass9 (pass8's build with the clk trunk rerouted at its pad) gives the
 same figures: 1,970,072 segments and vias and 887,933 cell-pin pieces, none
 over, worst VSS Metal1 90.6%; VDD 0.936% and VSS 0.827% at 1.25 times
 (runs/pass9_power.txt).
+
+Results on release run rel10
+----------------------------
+
+Release run rel10 (``make signoff`` on a clean checkout of commit a3b7e23,
+release 1.0) analysed a routed database that is bit for bit pass9's, and its
+figures are pass9's. ``make check-supply-em`` checked 1,970,072 grid
+segments and vias and 887,933 cell-pin pieces and passes: none over, worst
+VSS Metal1 90.6%, VDD Metal1 38.8%, worst other layer VSS TopVia1 40.8%, the
+supply pads at most 6.3% of their connection's limit. Per-rail drop at 1.25
+times the workload (125.1 mW) is 11.23 mV (0.936%) on VDD and 9.93 mV
+(0.827%) on VSS; sign-off's ir reads 0.749%. The BIST window (``make
+ir-bist``, 9,793 to 10,777 us of the zero_lag run) drew 119.7 mW, with
+11.39 mV (0.949%) on VDD and 10.02 mV (0.835%) on VSS at 1.25 times and
+sign-off's ir at 0.759%. SRAM power rests on the kit's typical Liberty
+(estimate). Excerpts, written by scripts/write_excerpts.sh, are in
+runs/rel10_power.txt.

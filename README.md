@@ -10,39 +10,31 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
 ![Routed chip](doc/images/layout.png)
 
-The picture is the routed ECO database of run pass8, drawn by
-`scripts/layout_picture.tcl`; pass9 differs from it only in the clk trunk's
-route at its pad.
+The picture is the routed ECO database of run rel10, drawn by
+`scripts/layout_picture.tcl`.
 
-**Release 1.0.** This commit is release 1.0 of truckee-ddc: RTL, constraints,
-floorplan, flow and sign-off configuration as they are released. The release
-run, one `make signoff` on a clean checkout of this commit, records its
-figures in runs/ and in this README; until that record lands, the figures
-below are run pass9's.
-
-**Status at pass9: `SIGNOFF OPEN`, not signed off.** Run pass9
-signed the chip off in full: 26 checks pass, and what fails is on
-`signoff/pending`: the 28 output pads' board pins at the locked load, and
-sign-off's routing top_layer row ('tool:'). Every timing item passes (worst
-setup +0.206 ns, worst hold +0.060 ns), and supply electromigration, the
-specification's completion rule, passes (`make check-supply-em`, worst
-90.6%). Pass9 is not one clean `make signoff`: it is run pass8's build
-(`make signoff` on a clean clone of commit 3279aff, resumed at the ECO's
-second round with b2f7c6d) continued from that round with commit e29f3b8,
-whose change removed pass8's two Metal2 shorts at the clk pad.
-runs/pass9.rst and runs/pass8.rst keep the records, runs/signoff.csv
-pass9's figures. The core is 2,710 um square and the die 3,430 um square.
+**Release 1.0 is commit a3b7e23. Its release run, rel10, is one `make
+signoff` on a clean checkout of that commit, and it gives `SIGNOFF OPEN`:
+the chip is not signed off.** 26 checks pass. What fails is
+on `signoff/pending` and nowhere else: the 28 output pads' board pins at the
+locked load, and sign-off's routing top_layer row ('tool:'). Both are
+described below. Every timing item passes in every mode and corner. Supply
+electromigration, the specification's completion rule, passes
+(`make check-supply-em`, worst 90.6%), as do IR per rail, the clock trunk,
+utilization, scan shift, the four-state reset simulation, EXTEST and memory
+BIST on the run's database. runs/rel10.rst keeps the record and
+runs/signoff.csv the run's figures. The core is 2,710 um square and the die
+3,430 um square.
 
 ## Targets and results
 
-Figures from run pass9 (commit e29f3b8, on pass8's build) unless the row
-says otherwise.
+Figures from run rel10 (commit a3b7e23, release 1.0).
 
-| Target (specification) | Measured, run pass9 | Command |
+| Target (specification) | Measured, run rel10 | Command |
 |---|---|---|
 | Full STM-4 payload, throughput 100% | 100% | sign-off bench |
-| Setup at slow, clk 9.708 ns, 5% OCV | +0.524 ns worst in func; capture +0.206 ns (egr_tag[4]; egr_par +0.355, -0.013 in pass7); every setup item passes | sign-off slack |
-| Hold at every corner | +0.060 ns at fast (func, egr_valid); bscan +0.078 ns (-0.016 in pass7) | sign-off slack |
+| Setup at slow, clk 9.708 ns, 5% OCV | +0.524 ns worst in func; capture +0.206 ns (egr_tag[4]; egr_par +0.355) | sign-off slack |
+| Hold at every corner | +0.060 ns at fast (func, egr_valid); bscan +0.078 ns | sign-off slack |
 | Group tracker choice and advance in one cycle | +0.747 ns at slow, no exception | `make margins` |
 | egr_ready within its clk_div2 budget | +0.566 ns at slow | `make margins` |
 | Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.467, +3.779, +18.658 ns at slow | `make margins` |
@@ -51,24 +43,27 @@ says otherwise.
 | Slew and capacitance limits | core pins all within; **28 output pads' board pins at 10,000.5 fF against 10 pF (open, locked load)** | sign-off electrical |
 | Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
 | Signals on Metal1 to Metal5 | pass (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
-| Routing clean | no router violation (pass8: 2 Metal2 shorts at the clk pad) | sign-off routing |
+| Routing clean | no router violation | sign-off routing |
 | Supply EM, 60% of the LEF limit at 1.25 times peak | pass: worst VSS Metal1 90.6%; every layer, cut and pad within | `make check-supply-em` |
-| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.749%; VDD 0.936%, VSS 0.827% (BIST window, pass7: 0.949%, 0.835%) | sign-off ir, `make report-ir`, `make ir-bist` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.749%; VDD 0.936%, VSS 0.827%; BIST window 0.759%; VDD 0.949%, VSS 0.835% | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS pass | sign-off drc, lvs |
 | Utilization 53% | 52.94% placed | `make report-utilization` |
 | Coverage, mutants | pass | sign-off coverage, mutants |
 | Scan, reset, EXTEST, MBIST on the final netlist | all pass | `make scan-sim reset-xcheck extest-sim mbist-sim` |
 
-Open in pass9 (signoff/pending, runs/pass9.rst):
+SRAM power, and every drop and current that it feeds, rests on the kit's
+typical Liberty of the SRAMs, so those figures are estimates.
+
+Open in release 1.0 (signoff/pending, runs/rel10.rst):
 
 - The output pads' board pins read 10,000.5 fF at slow: the locked 9.75 pF
   plus the slow Liberty's 0.2505 pF of pad pin, against the tables' 10 pF
-  end. The locked load takes the pad's own as 0.25 pF; nothing in the design
-  moves this figure.
+  end. The locked load takes the pad's own as 0.25 pF, so the limit misstates
+  it by 0.5 fF, and nothing in the design moves this figure.
 - Sign-off's routing top_layer counts the 52 ports' terminals on the bond
-  pads (TopMetal2), as its documentation says ports count; every signal wire
+  pads (TopMetal2), as its documentation says ports count. Every signal wire
   is on Metal2 to Metal5, which `make check-routing-layers` checks in its
-  place. Tried again with signoff 1.6d on pass6 to pass9.
+  place. Tried again with signoff 1.6d on pass6 to pass9 and on rel10.
 
 runs/correlation.rst explains the flow's correlation with sign-off.
 
@@ -81,25 +76,29 @@ The test command, which CI runs, is
 It runs `signoff run signoff/truckee_ddc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
-the four-state reset simulation. It took 21 minutes on 8 threads on a clean
-checkout.
+the four-state reset simulation. It took 34 minutes with `JOBS=6` on a clean
+checkout in an empty environment (`env -i`, empty HOME), as CI runs it.
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and
 `make signoff` runs the whole sign-off and writes its figures to
-runs/signoff.csv (60 minutes on 8 cores in run pass8; on a clean checkout it
-first builds the chip, about 3 h in run pass8). A sign-off
+runs/signoff.csv (76 minutes on 8 cores in run rel10; on a clean checkout it
+first builds the chip, 3 h 14 min in run rel10). A sign-off
 takes up to 18 GB: never run two side by side on a 47 GB machine. The project's own
 checks on the routed chip are `make check-trunk`, `check-routing-layers`,
-`scan-sim`, `extest-sim`, `check-supply-em`, `report-ir` and
-`report-utilization`; `make model` runs the Murphi models.
+`scan-sim`, `reset-xcheck`, `extest-sim`, `mbist-sim`, `bsdl-check`,
+`check-supply-em`, `report-ir`, `ir-bist` and `report-utilization`, and
+`make margins` and `make pad-timing` write the worst paths of the budgets
+and of every pad from sign-off's output; `scripts/write_excerpts.sh`
+copies a run's power, margin and pad-timing excerpts into runs/, and `make
+model` runs the Murphi models.
 
 Tools needed, all installed on the project's machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 with the IHP SG13G2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout with its Python module (`$PYTHON_EXE`), and rumur (Debian package) for
-`make model`.
+KLayout with its Python module (`$PYTHON_EXE`), UrJTAG (Debian package urjtag)
+for `make bsdl-check`, and rumur (Debian package) for `make model`.
 
 ## Layout of the repository
 

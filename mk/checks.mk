@@ -50,6 +50,7 @@ test-checks:
 	bash tests/ir_check.sh
 	bash tests/utilization_check.sh
 	bash tests/ir_bist_check.sh
+	bash tests/excerpts_check.sh
 
 # Worst paths of the tracker loop and the port budgets, one corner a session,
 # from sign-off's own database, Liberty and parasitics.

@@ -16,6 +16,7 @@ run=${1:?usage: write_excerpts.sh <run> <description>}
 what=${2:?usage: write_excerpts.sh <run> <description>}
 checks=${CHECKS_DIR:-build/checks}
 modes=${PAD_MODES:-func shift capture bist bscan}
+out=${RUNS_DIR:-runs}
 
 need() {
   if [ ! -s "$1" ]; then
@@ -87,8 +88,8 @@ done
   done
 } > "$tmp/pad_timing.txt"
 
-cp "$tmp/power.txt" "runs/${run}_power.txt"
-cp "$tmp/margins_slow.txt" "runs/${run}_margins_slow.txt"
-cp "$tmp/margins_fast.txt" "runs/${run}_margins_fast.txt"
-cp "$tmp/pad_timing.txt" "runs/${run}_pad_timing.txt"
-echo "write_excerpts: runs/${run}_power.txt, runs/${run}_margins_slow.txt, runs/${run}_margins_fast.txt, runs/${run}_pad_timing.txt"
+cp "$tmp/power.txt" "$out/${run}_power.txt"
+cp "$tmp/margins_slow.txt" "$out/${run}_margins_slow.txt"
+cp "$tmp/margins_fast.txt" "$out/${run}_margins_fast.txt"
+cp "$tmp/pad_timing.txt" "$out/${run}_pad_timing.txt"
+echo "write_excerpts: $out/${run}_power.txt, $out/${run}_margins_slow.txt, $out/${run}_margins_fast.txt, $out/${run}_pad_timing.txt"

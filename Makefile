@@ -17,7 +17,7 @@ include flow/flow.mk
 include mk/eco.mk mk/gds.mk mk/views.mk mk/checks.mk mk/scan.mk mk/sims.mk mk/handoff.mk
 include model/murphi/Makefile.model
 
-.PHONY: all test ci bench bist-fault mutants early check-floorplan check-trunk check-routing-layers signoff clean
+.PHONY: all test ci bench bist-fault mutants early check-floorplan check-trunk check-routing-layers signoff drc-extra clean
 
 # The routed chip with its seal ring and fill, and the hand-off views
 all: gds-finish views
@@ -63,6 +63,11 @@ check-routing-layers: $(RESULTS)/6_final.odb
 # record check of later working runs compares against.
 signoff: $(GDS_SEALED)
 	signoff run $(CONFIG) -j $(JOBS) --record
+
+# The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, on
+# the sealed and filled GDS: sign-off's drc alone, over an hour on this die.
+drc-extra: $(GDS_SEALED)
+	signoff run signoff/$(TOP)_drc_extra.toml -j $(JOBS) --only drc --out build/signoff/drc_extra
 
 clean:
 	rm -rf build/flow build/signoff

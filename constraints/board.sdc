@@ -1,8 +1,8 @@
 # BOARD
-# Every output pad drives 9.75 pF of board, which with the pad's own 0.25 pF
-# reaches the 10 pF at which the pads' timing tables end. Their own
-# max_capacitance is lower.
-set_load 9.75 [all_outputs]
+# Every output pad drives 9.7 pF of board. With the pad's own pin (0.2505 pF
+# in the slow I/O library) each output stays inside the 10 pF at which the
+# pads' timing tables end. Their own max_capacitance is lower.
+set_load 9.7 [all_outputs]
 
 # Board edges at the input pads: the framer, oscillator and mapper clocks arrive
 # with 1 ns edges, and every other input is allowed 1.5 ns.

@@ -64,9 +64,11 @@ Board load and pad drive
 ------------------------
 
 Every output, tdo included, is a 16 mA three-state pad. Outputs are timed into
-10 pF at each pin, which is 9.75 pF of board and 0.25 pF of the pad itself,
-and the kit's timing tables for this cell end at 10 pF. A heavier board load
-is outside the tables and has not been timed. The library's max_capacitance
+9.7 pF of board at each pin. With the pad's own pin, 0.2505 pF in the slow
+I/O library, that is 9.95 pF, inside the 10 pF at which the kit's timing
+tables for this cell end. Release 1.0 was timed into 9.75 pF of board, which
+with the pad's pin came to 10,000.5 fF, just past the tables. A heavier board
+load than 9.7 pF is outside the tables and has not been timed. The library's max_capacitance
 attribute for the cell (2.2 pF) is below this load, so that figure is not a
 limit of the board design.
 

@@ -12,9 +12,9 @@ gds = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/6_final_sealed.gds"
 
 # DECKS
 # The kit's extra rules take over an hour on a die of this size; a release run
-# leaves them out above 10,000 cells, and so do working runs.
-[decks]
-extra_rules = false
+# leaves them out above 10,000 cells, and so do working runs, by sign-off's
+# default (decks.extra_rules false). signoff/truckee_ddc_drc_extra.toml is this
+# configuration with them on, for the drc check alone (make drc-extra).
 
 # CORNERS
 [[corner]]
@@ -153,7 +153,7 @@ output_ns = [0.0, 16.0]
 
 [[timing.macro_pin]]
 name = ["pad_egr_*/pad", "pad_ring_dout/pad", "pad_tdo/pad", "pad_irq/pad"]
-reason = "the board's 9.75 pF and the pad's own 0.25 pF reach the 10 pF at which the output pads' timing tables end, above their Liberty max_capacitance of 2.2 pF"
+reason = "the board's 9.7 pF and the pad's own pin (0.2505 pF at slow) stay inside the 10 pF at which the output pads' timing tables end, but above their Liberty max_capacitance of 2.2 pF"
 
 # The egr_clk divider is fed from the clk tree's first branch through its own
 # repeaters, ahead of the other clk registers, so that egr_clk leaves its pad

@@ -13,6 +13,15 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 The picture is the routed ECO database of run rel10, drawn by
 `scripts/layout_picture.tcl`.
 
+**Release 1.0.1.** This commit is release 1.0.1 of truckee-ddc. It differs
+from release 1.0 only in the board load: every output pad is timed into the
+locked 9.7 pF of board (1.0 used 9.75 pF), so that with the pad's own pin
+each output stays inside its timing tables, and the capacitance row leaves
+`signoff/pending`. Nothing else in the RTL, constraints or flow changes. Its
+release run, one `make signoff` on a clean checkout of this commit, records
+its figures in runs/ and in this README; until that record lands, the figures
+below are release 1.0's.
+
 **Release 1.0 is commit a3b7e23. Its release run, rel10, is one `make
 signoff` on a clean checkout of that commit, and it gives `SIGNOFF OPEN`:
 the chip is not signed off.** 26 checks pass. What fails is

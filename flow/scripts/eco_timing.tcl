@@ -99,7 +99,13 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+# No buffer is removed. Removing one merges its two nets, and the incremental
+# global router then checks the merged net's route; the route that read_guides
+# builds from the guide file has point segments where a guide steps down a
+# layer (95,746 of them in 52,953 nets of release 1.0.1's base run), and the
+# check stops on the first (GRT-0265 in u_core/u_egress_packer/_0223_, after
+# 16 removals). Release 1.0's run rel10 passed this step.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 # Hold repair keeps every setup path whole: on pass3 a delay chain at an ingress
 # pad, shared by the boundary cell and the core's capture register, took the
 # ingress setup from +2.36 to -0.69 ns when setup violations were allowed.

@@ -65,9 +65,16 @@ signoff: $(GDS_SEALED)
 	signoff run $(CONFIG) -j $(JOBS) --record
 
 # The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, on
-# the sealed and filled GDS: sign-off's drc alone, over an hour on this die.
+# the sealed and filled GDS: sign-off's drc alone, from a copy of the sign-off
+# configuration with them on, over an hour on this die. Run it with nothing
+# else: with the extra rules a check of this die takes over 20 GB.
+DRC_EXTRA_CONFIG := build/signoff/$(TOP)_drc_extra.toml
+
 drc-extra: $(GDS_SEALED)
-	signoff run signoff/$(TOP)_drc_extra.toml -j $(JOBS) --only drc --out build/signoff/drc_extra
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) -j $(JOBS) --only drc --out build/signoff/drc_extra
 
 clean:
 	rm -rf build/flow build/signoff

@@ -13,3 +13,4 @@ pass7,ee11afc,sign-off (make signoff on a clean clone; sign-off of record signof
 pass8,b2f7c6d,sign-off (make signoff on a clean clone of 3279aff; resumed at the second ECO round with b2f7c6d after DPL-0033),+0.524,0.00,+0.060,0,0,1300894,full sign-off with --record: 26 pass; slack passes (worst setup +0.206 capture egr_tag[4]; egr_par +0.355; bscan hold +0.078); routing fails on 2 Metal2 shorts clk_core/pad_clk from the second round's rerouting; pad board caps 10000.5 fF (lock); top_layer (tool); supply EM 90.6% pass; IR VDD 0.936% VSS 0.827%
 pass9,e29f3b8,sign-off (pass8's build continued from the second ECO round with e29f3b8; make signoff with --record),+0.524,0.00,+0.060,0,0,1300894,full sign-off: SIGNOFF OPEN; 26 pass; open only on pending rows: pad board caps 10000.5 fF (lock) and top_layer (tool); no router violation (pass8: 2 Metal2 shorts at the clk pad); worst setup +0.206 capture; bscan hold +0.078
 rel10,a3b7e23,sign-off (make signoff on a clean clone of release 1.0; one piece; 4 h 30 min),+0.524,0.00,+0.060,0,0,1300894,release run: SIGNOFF OPEN; 26 pass; open only on pending rows: pad board caps 10000.5 fF (lock) and top_layer (tool; tried again with 1.6d); routed database bit-identical to pass9; supply EM 90.6% pass; IR VDD 0.936% VSS 0.827%; scan reset EXTEST MBIST BSDL pass
+rel101,e0325cc,sign-off (make signoff: clean clone of bbba6da to the ECO; resumed at the ECO with e0325cc after GRT-0265; sign-off started again after an out-of-memory kill),,,,0,,,first release run of 1.0.1: FAILS; capture egress outputs miss the strobe (egr_tag[4] -0.251 ns; 5 of 27; clk_div2 gate on a long clk branch); one core pin 313 fF > 300; tck clock slew 209 ps > 150 at typical (5 pins); routing open on top_layer (tool) only; output pads at 9.7 pF pass; drc (extra rules on) not ended when recorded; lvs 27/27; extra-rules DRC run killed for memory

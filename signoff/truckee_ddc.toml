@@ -11,10 +11,12 @@ odb = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/6_final_sealed.gds"
 
 # DECKS
-# The kit's extra rules take over an hour on a die of this size; a release run
-# leaves them out above 10,000 cells, and so do working runs, by sign-off's
-# default (decks.extra_rules false). signoff/truckee_ddc_drc_extra.toml is this
-# configuration with them on, for the drc check alone (make drc-extra).
+# The kit's extra rules take over an hour on a die of this size and about 20 GB
+# more; a release run leaves them out above 10,000 cells, and so do working
+# runs. Left unset, a run that is not --release checks them (run rel101).
+# make drc-extra writes a copy of this file with them on and runs drc alone.
+[decks]
+extra_rules = false
 
 # CORNERS
 [[corner]]

@@ -13,14 +13,19 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 The picture is the routed ECO database of run rel10, drawn by
 `scripts/layout_picture.tcl`.
 
-**Release 1.0.1.** This commit is release 1.0.1 of truckee-ddc. It differs
-from release 1.0 only in the board load: every output pad is timed into the
-locked 9.7 pF of board (1.0 used 9.75 pF), so that with the pad's own pin
-each output stays inside its timing tables, and the capacitance row leaves
-`signoff/pending`. Nothing else in the RTL, constraints or flow changes. Its
-release run, one `make signoff` on a clean checkout of this commit, records
-its figures in runs/ and in this README; until that record lands, the figures
-below are release 1.0's.
+**Release 1.0.1 is not made.** Commit e0325cc, which this checkout
+continues, times every output pad into the locked 9.7 pF of board (1.0 used
+9.75 pF) and changes the ECO's setup repair so that it removes no buffers
+(runs/rel101.rst gives why). Its release run, rel101, **fails sign-off**:
+five egress outputs miss the capture-mode tester strobe (worst egr_tag[4],
+-0.251 ns at slow), because the clk_div2 clock gate landed on a long branch
+of the clk tree in this build's placement; one core buffer's load reads
+313 fF against 300 fF; and five tck clock pins' slew reads 209 ps against
+150 ps at typical. The output pads' board pins now pass at 9.7 pF. The
+kit's extra DRC rules gave no result yet: the run of its own was killed for
+memory beside the sign-off, and the sign-off's drc, which ran them too, had
+not ended when the record was written. Until a fix at the clock tree passes a clean release
+run, release 1.0 below is the release, and the figures are its own.
 
 **Release 1.0 is commit a3b7e23. Its release run, rel10, is one `make
 signoff` on a clean checkout of that commit, and it gives `SIGNOFF OPEN`:
@@ -100,7 +105,11 @@ checks on the routed chip are `make check-trunk`, `check-routing-layers`,
 `make margins` and `make pad-timing` write the worst paths of the budgets
 and of every pad from sign-off's output; `scripts/write_excerpts.sh`
 copies a run's power, margin and pad-timing excerpts into runs/, and `make
-model` runs the Murphi models.
+model` runs the Murphi models. `make drc-extra` runs sign-off's drc alone
+with the kit's extra rules on (from a copy of the sign-off configuration
+that it writes to build/signoff), which a sign-off leaves out above 10,000
+cells; it takes over an hour on this die and over 20 GB, so it runs with
+nothing beside it, and writes build/signoff/drc_extra.
 
 Tools needed, all installed on the project's machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts

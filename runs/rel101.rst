@@ -153,6 +153,26 @@ beside the sign-off's own 20 GB, on a 47 GB machine. The configuration now
 sets ``extra_rules = false`` again, and ``make drc-extra`` writes its own
 copy with them on.
 
+What the sign-off's drc had written when this record was made (its
+drc/*.lyrdb, with the two largest parts, extra0 and extra3, still running):
+the front-end, wells, density and extra parts 1, 2 and 4 have no marker;
+the back-end part has 910, all Pad.fR (the kit's bond pad against its I/O
+cell, which sign-off notes and does not count); extra part 5 has 12, **a
+real finding of the extra rules**::
+
+    Slt.c.TM1  Max. TopMetal1 width without requiring a slit = 30.00   6 markers
+    Slt.c.TM2  Max. TopMetal2 width without requiring a slit = 30.00   6 markers
+
+Each marks a piece 53 to 80 um across at one of six places just inside the
+pad ring, e.g. (955 to 1025, 300 to 358.9) um on TopMetal1 and (872.5 to
+937.5, 281.5 to 344.9) um on TopMetal2, near the south edge; the others lie
+at x 2485 and y 300, x 3073.6 and y 430, x 300 and y 1465, and at y 3073.4
+by x 935 and 1937. They are wider than 30 um with no slit: by their places,
+supply connections between pads and the core ring. Which shapes they are,
+and whether the fix is slits in the GDS finishing or narrower parallel
+straps in the power grid, was not found in this session; nothing was
+changed for them.
+
 Own checks on this run
 ----------------------
 

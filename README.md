@@ -22,9 +22,11 @@ five egress outputs miss the capture-mode tester strobe (worst egr_tag[4],
 of the clk tree in this build's placement; one core buffer's load reads
 313 fF against 300 fF; and five tck clock pins' slew reads 209 ps against
 150 ps at typical. The output pads' board pins now pass at 9.7 pF. The
-kit's extra DRC rules gave no result yet: the run of its own was killed for
-memory beside the sign-off, and the sign-off's drc, which ran them too, had
-not ended when the record was written. Until a fix at the clock tree passes a clean release
+kit's extra DRC rules have no complete result: the run of its own was
+killed for memory beside the sign-off, and the sign-off's drc, which ran
+them too, had not ended when the record was written; by then it had marked
+TopMetal1 and TopMetal2 wider than 30 um without a slit (Slt.c) at six
+places just inside the pad ring, which stay open. Until a fix at the clock tree passes a clean release
 run, release 1.0 below is the release, and the figures are its own.
 
 **Release 1.0 is commit a3b7e23. Its release run, rel10, is one `make

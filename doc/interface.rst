@@ -149,10 +149,18 @@ members at one slot is called a round.
    * - ing_dp
      - every byte, odd parity: ing_dp xor ing_data has an odd number of ones
 
-The chip counts rows, columns and f from the last ing_v1. An ing_v1 that does
-not fall where the count expects it restarts the count there, and raises the
-ingress alignment status bit. Bytes before the first ing_v1 are ignored. A
-parity error is counted and flagged; the byte is still used.
+The chip counts rows, columns and f from the last ing_v1. Bytes before the
+first ing_v1 after rst_n or an ingress reset are ignored, and that ing_v1 sets
+no status bit. An ing_v1 that does not fall where the count expects it
+restarts the count there and sets IRQ_STATUS bit 2. Member data and status are
+not valid from an ing_v1 out of place until the host writes an ingress reset,
+which it does when IRQ_STATUS bit 2 is set.
+
+Parity is checked on every member byte that ing_spe marks, for every member
+whether enabled or not, and on the stuff byte after V3 at a positive
+justification. An error on one of these bytes is counted in PARITY_COUNT and
+sets IRQ_STATUS bit 0, and the byte is still used. Errors on other bytes, or on
+bytes that the chip ignores or drops, are not counted.
 
 Low-order VC
 ~~~~~~~~~~~~
@@ -185,11 +193,13 @@ An enabled member goes through three states.
      - a V5 is seen; the member's byte count starts there
    * - multiframe hunt
      - the last 11 K4 bit-1 values equal the alignment signal; MFI and SQ are
-       taken from the last 11 K4 bit-2 values and the member is aligned
+       taken from the last 11 K4 bit-2 values and the member is aligned. A V5
+       where the count expects none restarts the count there.
    * - aligned
      - the alignment signal is wrong at its place in two consecutive 16 ms
-       multiframes, or a V5 is seen where the count expects none (loss of
-       multiframe, back to pointer hunt)
+       multiframes (loss of multiframe, back to pointer hunt), or a V5 is seen
+       where the count expects none (loss of multiframe, and the count restarts
+       there in multiframe hunt)
 
 Loss of multiframe (LOM) is reported from leaving the aligned state until
 alignment is found again. A member that was never aligned since it was enabled
@@ -240,8 +250,13 @@ member. The MFI alone never sets it.
   A group without LCAS cannot be rebuilt without that member, so the mapper's
   payload is lost until the member writes again.
 
-The chip re-evaluates least delay, bound member and OOR for every member at
-least once every 2 ms, so a change in alignment takes effect within 2 ms.
+With GROUPS = 32, as in this chip, least delay, bound member and OOR are
+re-evaluated for every member at least once every 1 ms, so a change in a
+member's alignment takes effect within 1 ms in a group that already has an
+aligned member. In a group with none, one of the members that align takes
+effect first and the others at the next re-evaluation, within 2 ms. Where that
+first member is not the group's least-delayed member, least delay, bound
+member and OOR can take one re-evaluation more to settle, within 3 ms.
 
 A configuration whose region ``[base, base + n*L)`` passes 8,192 words, or
 overlaps the region of another enabled group, is refused when the group is
@@ -267,6 +282,14 @@ egr_ready low following an edge, at most two more words are sent (the mapper
 accepts up to four). The chip resumes at the second edge after egr_ready
 returns high. egr_par is the odd parity over egr_data and egr_tag, valid or
 not.
+
+A stall is covered only by the part of the delay buffer that a group's delay
+spread leaves free. egr_ready may stay low for a time T without loss when, in
+every group, T plus the spread between its least- and most-delayed writing
+members is at most 0.90 ms (VC-12) or 0.91 ms (VT1.5). At the largest spread
+that the chip accepts (0.9 ms) this leaves no time for a stall in VC-12 and
+about 10 us in VT1.5. What is sent after a longer stall is undefined until the
+group restarts, which an egress reset forces.
 
 egr_clk stops low while rst_n is low.
 
@@ -301,9 +324,11 @@ The chip receives a whole frame, handles it, and sends it on within 32 ring_clk
 cycles of its last bit. A frame whose status is not 00 is sent on unchanged. A
 frame with a hop count above zero is sent on with the count one lower. A frame
 with hop count zero and status 00 is executed here: a read fills the data
-field, a write takes it, and the status is set. An address that does not exist
-reads 0 and is done. The next frame may start as soon as the previous one has
-been received; the chip holds one frame being sent while it receives the next.
+field, a write takes it, and the status is set. A no-operation frame executed
+here is answered done. Only a read answered done changes the data field. An
+address that does not exist reads 0 and is done. The next frame may start as
+soon as the previous one has been received; the chip holds one frame being
+sent while it receives the next.
 Frames must be at least 32 idle cycles apart.
 
 A busy status means that the access could not be made now and must be
@@ -336,37 +361,52 @@ Registers
    * - 0x0003
      - IRQ_MASK
      - RW
-     - same bits; irq is high while any unmasked status bit is set
+     - same bits; a bit of 1 lets its status bit drive irq
    * - 0x0004
      - PARITY_COUNT
      - RO, write clears
-     - 15:0 parity errors on VC bytes, saturating
+     - 15:0 parity errors (see Ingress bus), saturating
    * - 0x0100 + g
      - GROUP_CONFIG
      - RW
-     - 31 enable; 22:16 member count n (1 to 64); 12:0 base word address
+     - 31 enable; 22:16 member count n (1 to 64, n outside 1 to 64 is refused
+       when the group is enabled); 12:0 base word address
    * - 0x0200 + g
      - GROUP_STATUS
      - RO
-     - 31 running; 24:16 bound member; 10:0 read pointer
+     - 31 running (the group has a writing member); 24:16 bound member; 10:0
+       read pointer
    * - 0x1000 + m
      - MEMBER_CONFIG
      - RW
-     - 31 enable; 13:8 group; 5:0 provisioned SQ
+     - 31 enable; 13:8 group (a group number of GROUPS or more is refused when
+       the member is enabled); 5:0 provisioned SQ
    * - 0x2000 + m
      - MEMBER_STATUS
      - RO
      - 31 aligned; 30 LOM; 29 SQM; 28 OOR; 20:16 received MFI; 13:8 received SQ
 
 Group numbers run from 0 to GROUPS-1 (31 in this chip) and member numbers from
-0 to 251 (VC-12) or 335 (VT1.5). Mode may change only while every member is
-disabled. IRQ_STATUS bits 3 to 5 are set when any member enters that state.
+0 to 251 (VC-12) or 335 (VT1.5). Bits not listed read 0 and are ignored on
+write. A write to ID, GROUP_STATUS or MEMBER_STATUS is answered done and
+changes nothing. IRQ_STATUS bits 3 to 5 are set when any member enters that
+state.
 
-A write to GROUP_CONFIG that would enable a refused region, or to
-MEMBER_CONFIG with a refused SQ, is answered refused, leaves the register as it
-was, and sets IRQ_STATUS bit 6. A group's configuration may change only while
-it is disabled, and a member's only while it is disabled; a write that changes
+A write to GROUP_CONFIG or MEMBER_CONFIG that is refused (a refused region,
+n, SQ or group number) is answered refused, leaves the register as it was, and
+sets IRQ_STATUS bit 6. A group's configuration may change only while it is
+disabled, and a member's only while it is disabled; a write that changes
 anything else in an enabled entry is refused.
+
+The host must keep three further rules, which the chip does not check:
+
+- Mode may change only while every group and every member is disabled.
+- A member may be enabled only while its group is enabled.
+- A group may be disabled or written only while none of its members is
+  enabled.
+
+A sequence that breaks them can make two groups write one region of the buffer
+and mix their payloads.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -407,20 +447,24 @@ Resets
      - tdo high impedance; other pins as in operation
    * - CONTROL bit 4 (ingress reset)
      - ingress capture, ingress FIFO, every member's alignment, pending K4
-       bits and delay; members keep their configuration
+       bits and delay; members return to pointer hunt without LOM and keep
+       their configuration
      - set by one ring write, cleared by a later one
      - ingress ignored; egress sends rows already readable
    * - CONTROL bit 5 (egress reset)
-     - read pointers, transposer rows, the egress packer; every group restarts
+     - read pointers, transposer rows, the egress packer; every group
+       restarts, the block being sent is cut short, and the next word after
+       the reset starts a new block
      - set by one ring write, cleared by a later one
      - egr_valid 0; egr_ready ignored
 
 rst_n is taken into each domain through its own reset synchronizer, asserted at
-once and released on that domain's clock. After rst_n rises, the first ring
-frame may start at once; member registers answer busy until the context memory
-has been cleared, and bus bytes received meanwhile are dropped without raising
-FIFO overflow. A member register write in the first ring frame after an
-ingress reset ends is executed normally.
+once and released on that domain's clock. The first ring frame may start from
+the second rising edge of ring_clk after rst_n rises, which also holds when
+ring_clk starts only after rst_n has risen. Member registers answer busy until
+the context memory has been cleared, and bus bytes received meanwhile are
+dropped without raising FIFO overflow. A member register write in the first
+ring frame after an ingress reset ends is executed normally.
 
 Test access port
 ----------------
@@ -454,19 +498,20 @@ Shift-DR.
 The IDCODE manufacturer field is 0x000 until one is assigned.
 
 BIST register: bit 0 start (written by Update-DR), bit 1 done, bit 2 fail, bits
-6:3 index of the first failing memory, bit 7 zero. Capture-DR loads the status.
-While MBIST is the current instruction the core is held: the ingress FIFO is
-not read, egr_valid is low and ring accesses to member registers are answered
-busy. Writing start runs March C- on the 13 memories one at a time, in the
-order context, staging_lo, staging_hi, bank0 to bank7, transposer_lo,
-transposer_hi (indices 0 to 12), and sets done. done is set one clk cycle
-after the last read's result has reached fail and the index, so a Capture-DR
-that reads done set also reads the final fail bits. At 103 MHz a whole run
-takes about 1.0 ms (102,400 accesses). When the instruction register leaves MBIST, the clk domain
-is reset as by rst_n, so the configuration must be written again. A ring access
-that is open at that moment is answered busy, unless its answer has already
-reached the ring side, and is executed at most once. Frames for other devices
-are forwarded as usual.
+6:3 index of the first failing memory, bit 7 zero. Capture-DR loads the status
+into bits 7:1 and the start bit as written into bit 0. While MBIST is the
+current instruction the core is held: the ingress FIFO is not read, bus bytes
+that arrive meanwhile are dropped without raising FIFO overflow, egr_valid is
+low and ring accesses to member registers are answered busy. Writing start runs
+March C- on the 13 memories one at a time, in the order context, staging_lo,
+staging_hi, bank0 to bank7, transposer_lo, transposer_hi (indices 0 to 12), and
+sets done. done is set one clk cycle after the last read's result has reached
+fail and the index, so a Capture-DR that reads done set also reads the final
+fail bits. At 103 MHz a whole run takes about 1.0 ms (102,400 accesses). When
+the instruction register leaves MBIST, the clk domain is reset as by rst_n, so
+the configuration must be written again. A ring access that is open at that
+moment is answered busy, unless its answer has already reached the ring side,
+and is executed at most once. Frames for other devices are forwarded as usual.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~

@@ -146,8 +146,9 @@ domain's clock, so clk, ing_clk and ring_clk should run before rst_n rises. A
 domain whose clock starts later leaves reset when that clock arrives. While
 rst_n is low the outputs hold their reset values (truckee-ddc interface,
 Resets) and egr_clk stops low. After rst_n rises the context memory is cleared
-within 6 us. Ring frames may start at once, but member registers answer busy
-until the clear ends.
+within 6 us. The first ring frame may start from the second rising edge of
+ring_clk after rst_n rises, and member registers answer busy until the clear
+ends.
 
 trst_n resets the TAP and the boundary register's update stage and must be low
 for at least 50 ns. It acts on the TAP alone, so the two resets can be applied
@@ -172,7 +173,7 @@ truckee-ddc interface, Register ring.
 We bring the chip up in this order:
 
 - Read ID (0x0000) and check 0x0DDC0100, which confirms the hop count.
-- Write CONTROL with the mode while every member is disabled.
+- Write CONTROL with the mode while every group and every member is disabled.
 - Write GROUP_CONFIG for each group, then MEMBER_CONFIG for each member, and
   repeat any access answered busy.
 - Write IRQ_MASK, and read IRQ_STATUS and the status registers when irq rises.
@@ -251,7 +252,7 @@ as follows:
 
 - Hold test_mode and scan_en low and reset the TAP (trst_n low, or five TCK
   cycles with TMS high).
-- Load SAMPLE/PRELOAD and shift in the 72 cells, cell 0 last, with the output
+- Load SAMPLE/PRELOAD and shift in the 72 cells, cell 0 first, with the output
   values and enables the test starts from.
 - Load EXTEST. The pads now follow the update stage, and each Capture-DR takes
   the 18 input pins.
@@ -335,6 +336,9 @@ Known limits
 - The IDCODE manufacturer field is 0x000 until one is assigned, and tools that
   check it against the JEDEC list will report it.
 - After the mapper drops egr_ready the chip sends at most two more words.
+- How long egr_ready may stay low without loss depends on the groups' delay
+  spread, and at the largest spread nearly no stall is covered (truckee-ddc
+  interface, Egress).
 - Scan test shares the ingress and egress pads, so it cannot run with the
   framer and mapper driving the bus.
 - No power-up order between VDD and IOVDD has been analysed.

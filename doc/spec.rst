@@ -55,8 +55,23 @@ the slot after V3.
 
 A delay spread of 0.9 ms is 252 VC-12 bytes, or 245 payload bytes and 30.6
 words, which leaves 1.4 words of the 32 for the read to finish before the
-earliest member reuses a slot. At full load a row is read within a few
-microseconds of becoming readable, against 3.9 us for one word of one member.
+earliest member reuses a slot. That is 11 payload bytes, about 40 us of the
+earliest member's stream. For VT1.5, 187 VC bytes hold at most 180 payload
+bytes, which leaves 12 of the 192, about 60 us. In general a row must be read
+within one member's L words (0.94 ms for VC-12, 0.96 ms for VT1.5) less the
+spread between the group's least- and most-delayed writing members. At full
+load without a stall a row is read within a few microseconds of becoming
+readable.
+
+A stall of egr_ready holds back every row that becomes readable during it.
+When ready returns, such a row waits at most until the four rows in the
+transposer and one row of every other group have been sent, because the
+arbiter is round robin. Four rows of up to 64 members are 2,048 bytes, and the
+other groups hold at most 251 members (2,008 bytes) for VC-12 or 335 (2,680
+bytes) for VT1.5. At one byte a clk cycle the 4,056 and 4,728 bytes take 39 us
+and 46 us. A stall T is therefore without loss while T plus the spread stays
+within 0.94 ms less 39 us, 0.90 ms, for VC-12 or 0.96 ms less 46 us, 0.91 ms,
+for VT1.5. The interface note gives this as the limit on egr_ready.
 
 Context and alignment
 ---------------------
@@ -74,8 +89,8 @@ to member registers and the delay scan also use spare cycles.
 
 The delay scan reads every member's entry in turn, in spare cycles, and for
 each group finds the least-delayed aligned member, the bound member and the
-members out of range. Its results for a group take effect at the end of a
-pass. A pass over 336 members takes under 2 ms even at full load.
+members out of range. Its results for a group take effect at the end of the
+group's visit. Its timing is derived under Delay scan.
 
 Context entry
 ~~~~~~~~~~~~~
@@ -257,13 +272,64 @@ member's present word plus one.
 
 A pass that sees a justification entry, or any pending correction, may have
 compared delays taken on both sides of a step, so it is repeated without a
-commit (a changed W is kept as the group entry's dirty bit). Justifications
-happen in two rounds of each TU multiframe, so this repeats few passes.
+commit (a changed W is kept as the group entry's dirty bit).
 
-One group takes two reads of every member. Counting about 31% free port
-cycles at full load, a visit of every member takes about 0.8 ms with 48 groups
-of VC-12 and about 1.4 ms with 64 groups of VT1.5, inside the 2 ms required.
-These are counts, not simulation results.
+A visit reads every member twice, 504 reads for VC-12 and 672 for VT1.5. The
+datapath's load does not depend on how many members are enabled, because the
+bus always carries every member. Of the 12,875 core cycles of a frame, the
+datapath takes one for each VC byte (8,820 for VC-12, 8,736 for VT1.5) and the
+K4 folds two each (126 and 168), which leaves 3,929 (30.5%) and 3,971 (30.8%)
+for the scan. With about 40 cycles of pipeline drain and commit, a visit takes
+about 16.4 us for VC-12 and 21.5 us for VT1.5, and a scan of all groups takes
+GROUPS visits.
+
+Justifications fall in the two rounds at V3 of each 500 us TU multiframe, and
+the folds of their corrections follow within about 35 us (VC-12) or 45 us
+(VT1.5). Counting the visit in progress when they start, at most about 60 us or
+80 us of scan is lost in each TU multiframe, which lengthens a scan by up to
+13% (VC-12) or 18% (VT1.5).
+
+A change of one member takes effect at the end of the next visit of its group
+that reads it in pass 2, so within one scan and one visit. In a group with no
+resolved member, the members resolved after the first take one scan more, and
+pass 1 of their visit still finds the first member as the least delay. Where
+the first member is not the least-delayed one, OOR and the bound member are
+settled against the true least delay one scan later again. The table gives the
+worst case with justifications.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - GROUPS = 32, VC-12
+     - GROUPS = 32, VT1.5
+     - GROUPS = 64, VC-12
+     - GROUPS = 64, VT1.5
+   * - one scan
+     - 0.59 ms
+     - 0.81 ms
+     - 1.19 ms
+     - 1.63 ms
+   * - change in a group with a resolved member
+     - 0.61 ms
+     - 0.84 ms
+     - 1.20 ms
+     - 1.65 ms
+   * - a group's first members
+     - 1.20 ms
+     - 1.65 ms
+     - 2.39 ms
+     - 3.28 ms
+   * - a group's first members, the first not the least delayed
+     - 1.80 ms
+     - 2.46 ms
+     - 3.58 ms
+     - 4.91 ms
+
+Every member is re-evaluated within 2 ms over the whole GROUPS range, but a
+group's first members take effect within 2 ms only up to GROUPS = 38 for VT1.5
+and 53 for VC-12. The chip, at GROUPS = 32, is within the 1, 2 and 3 ms that
+the interface note gives. These are counts, not simulation results.
 
 Member registers
 ~~~~~~~~~~~~~~~~
@@ -632,7 +698,10 @@ behind a wrapper.
   last compare has set fail and the index, so the status is static whenever
   done is seen.
 - rst_n reaches each domain through a reset synchronizer, asserted at once and
-  released on that domain's clock. In test mode the synchronizers are bypassed.
+  released on that domain's clock. The ring input line alone is cleared by
+  the rst_n pad directly, so a start bit at the first ring_clk edge after
+  rst_n rises can fall within the line's recovery time and be lost. In test
+  mode the synchronizers are bypassed.
 
 Units
 -----
@@ -723,7 +792,8 @@ Sizing
 
 GROUPS (range 32 to 64) is a parameter of ddc_core and
 group_tracker, and sets the group count. It is fixed after the first synthesis
-to come nearest 31,000 cells.
+to come nearest 31,000 cells. The delay scan's times grow with it (Delay
+scan).
 
 The first synthesis gave 56,696 logic cells at GROUPS = 48, so GROUPS is 32,
 the nearest to 31,000 in its range. The demapper's per-member flags and the
@@ -788,6 +858,28 @@ Widths used throughout: member 9 bits, group 6, sequence number 6, word
 position 11, word address 13. Every unit of the clk domain takes ``clk`` and an
 active-low ``rst_n`` that is already synchronous to clk. A pulse lasts one
 cycle.
+
+ddc_core takes five active-low resets from the top. In test mode every
+synchronizer passes the rst_n pad straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - rst_n
+     - the chip reset synchronized into clk, also asserted for 16 clk cycles
+       on leaving MBIST
+   * - ing_rst_n
+     - that reset synchronized into ing_clk
+   * - ring_handshake_rst_n
+     - that reset synchronized into ring_clk, for the ring_clk half of the
+       register handshake
+   * - ring_rst_n
+     - the rst_n pad synchronized into ring_clk, for the rest of the ring
+       domain
+   * - ring_line_rst_n
+     - the rst_n pad itself, for the ring input line
 
 SRAM ports
 ~~~~~~~~~~

@@ -150,11 +150,11 @@ members at one slot is called a round.
      - every byte, odd parity: ing_dp xor ing_data has an odd number of ones
 
 The chip counts rows, columns and f from the last ing_v1. Bytes before the
-first ing_v1 after rst_n or an ingress reset are ignored, and that ing_v1 sets
-no status bit. An ing_v1 that does not fall where the count expects it
-restarts the count there and sets IRQ_STATUS bit 2. Member data and status are
-not valid from an ing_v1 out of place until the host writes an ingress reset,
-which it does when IRQ_STATUS bit 2 is set.
+first ing_v1 after rst_n, an ingress reset or leaving MBIST are ignored, and
+that ing_v1 sets no status bit. An ing_v1 that does not fall where the count
+expects it restarts the count there and sets IRQ_STATUS bit 2. Member data and
+status are not valid from an ing_v1 out of place until the host writes an
+ingress reset, which it does when IRQ_STATUS bit 2 is set.
 
 Parity is checked on every member byte that ing_spe marks, for every member
 whether enabled or not, and on the stuff byte after V3 at a positive
@@ -508,10 +508,11 @@ staging_hi, bank0 to bank7, transposer_lo, transposer_hi (indices 0 to 12), and
 sets done. done is set one clk cycle after the last read's result has reached
 fail and the index, so a Capture-DR that reads done set also reads the final
 fail bits. At 103 MHz a whole run takes about 1.0 ms (102,400 accesses). When
-the instruction register leaves MBIST, the clk domain is reset as by rst_n, so
-the configuration must be written again. A ring access that is open at that
-moment is answered busy, unless its answer has already reached the ring side,
-and is executed at most once. Frames for other devices are forwarded as usual.
+the instruction register leaves MBIST, the clk and ing_clk domains are reset as
+by rst_n, so the configuration must be written again. A ring access that is
+open at that moment is answered busy, unless its answer has already reached the
+ring side, and is executed at most once. Frames for other devices are forwarded
+as usual.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~

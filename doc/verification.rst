@@ -393,8 +393,8 @@ BIST reports done 1.01 ms after start, as March C- over the 13 memories is
 
 The parity check after MBIST found that the ingress side also restarts when
 the TAP leaves MBIST (the RTL resets ing_clk with the core), so bytes are
-ignored until the next ing_v1. The interface note speaks of the clk domain
-only. The bench waits for the next V1 before it sends the errors.
+ignored until the next ing_v1. The bench waits for the next V1 before it sends
+the errors.
 
 Two misses of zero_lag were settled earlier on the way:
 

@@ -21,14 +21,16 @@ module register_ring (
   localparam [1:0] STATUS_DONE = 2'b01;
   localparam [1:0] STATUS_BUSY = 2'b10;
 
-  localparam [1:0] STATE_IDLE   = 2'd0;
-  localparam [1:0] STATE_DECIDE = 2'd1;
-  localparam [1:0] STATE_WAIT   = 2'd2;
-  localparam [1:0] STATE_SEND   = 2'd3;
+  localparam [2:0] STATE_IDLE   = 3'd0;
+  localparam [2:0] STATE_DECIDE = 3'd1;
+  localparam [2:0] STATE_WAIT   = 3'd2;
+  localparam [2:0] STATE_HOLD   = 3'd3;
+  localparam [2:0] STATE_SEND   = 3'd4;
 
   // A frame must leave within 32 cycles of its last bit. An access still open
   // at this count is answered busy, and its request is withdrawn once the
-  // late acknowledge arrives.
+  // late acknowledge arrives. Every frame leaves at this count, answered or
+  // forwarded, so that frames leave as far apart as they came.
   localparam [5:0] DEADLINE = 6'd24;
 
   // INPUT LINE
@@ -75,7 +77,7 @@ module register_ring (
   end
 
   // FRAME HANDLING
-  reg  [1:0]  state;
+  reg  [2:0]  state;
   reg  [5:0]  count;
   reg  [63:0] frame;
   reg         req;
@@ -106,13 +108,21 @@ module register_ring (
           if (start_access) begin
             state <= STATE_WAIT;
           end else begin
-            state <= STATE_SEND;
-            count <= 6'd0;
+            state <= STATE_HOLD;
           end
         end
         STATE_WAIT: begin
           count <= count + 6'd1;
-          if (ack_synced || count == DEADLINE) begin
+          if (count == DEADLINE) begin
+            state <= STATE_SEND;
+            count <= 6'd0;
+          end else if (ack_synced) begin
+            state <= STATE_HOLD;
+          end
+        end
+        STATE_HOLD: begin
+          count <= count + 6'd1;
+          if (count == DEADLINE) begin
             state <= STATE_SEND;
             count <= 6'd0;
           end

@@ -124,6 +124,8 @@ module register_ring_tb;
   integer     cycle = 0;
   integer     last_in_cycle = 0;
   integer     first_out_cycle = 0;
+  integer     last_out_cycle = -1000;
+  integer     out_gap = 1000;
   reg  [63:0] received;
   reg         got = 1'b0;
   integer     bits = 0;
@@ -138,6 +140,7 @@ module register_ring_tb;
     if (!collecting && ring_dout) begin
       collecting = 1'b1;
       first_out_cycle = cycle;
+      out_gap = cycle - last_out_cycle - 1;
       received = 64'd1;
       bits = 1;
     end else if (collecting) begin
@@ -145,6 +148,7 @@ module register_ring_tb;
       bits = bits + 1;
       if (bits == 64) begin
         collecting = 1'b0;
+        last_out_cycle = cycle;
         got = 1'b1;
       end
     end
@@ -188,6 +192,10 @@ module register_ring_tb;
       #2;
       check(got && received == frame, label);
       check(got && first_out_cycle - last_in_cycle <= 32, "forwarded within 32 cycles");
+      check(got && out_gap >= 32, "32 idle cycles between frames sent");
+      if (got && out_gap < 32) begin
+        $display("  %0d idle cycles", out_gap);
+      end
       if (got && received != frame) begin
         $display("  got %h expected %h", received, frame);
       end
@@ -292,6 +300,14 @@ module register_ring_tb;
     expect_frame(make_frame(4'd0, 2'b01, 16'h0001, 32'h00000001, 2'b00), "first of two close frames");
     expect_frame(make_frame(4'd0, 2'b10, 16'h0002, 32'h00000002, 2'b01), "second of two close frames");
     check(store[2] == 32'h00000002, "second close frame executed");
+    idle(32);
+
+    // Output gap after an executed frame followed by a forwarded one
+    send(make_frame(4'd0, 2'b01, 16'h0002, 32'h00000000, 2'b00));
+    idle(31);
+    send(make_frame(4'd2, 2'b01, 16'h0002, 32'h00000000, 2'b00));
+    expect_frame(make_frame(4'd0, 2'b01, 16'h0002, 32'h00000002, 2'b01), "executed frame before a forwarded one");
+    expect_frame(make_frame(4'd1, 2'b01, 16'h0002, 32'h00000000, 2'b00), "forwarded frame after an executed one");
     idle(32);
 
     // Slow register file: answered busy at the deadline

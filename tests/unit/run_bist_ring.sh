@@ -62,5 +62,17 @@ spoil rtl/register_ring.v "$WORK/register_ring_chip_reset.v" \
   ".rst_n(handshake_rst_n)" ".rst_n(ring_rst_n)" || misses=$((misses + 1))
 bench handshake_chip_reset fail tests/unit/register_ring_tb.v "$WORK/register_ring_chip_reset.v" rtl/synchronizer.v rtl/reset_synchronizer.v
 
+# frame not executed here forwarded at once
+spoil rtl/register_ring.v "$WORK/register_ring_early_forward.v" \
+  "            state <= STATE_HOLD;
+          end
+        end
+        STATE_WAIT:" "            state <= STATE_SEND;
+            count <= 6'd0;
+          end
+        end
+        STATE_WAIT:" || misses=$((misses + 1))
+bench early_forward fail tests/unit/register_ring_tb.v "$WORK/register_ring_early_forward.v" rtl/synchronizer.v rtl/reset_synchronizer.v
+
 echo "unit benches and spoils: $misses misses"
 [ $misses -eq 0 ]

@@ -373,13 +373,9 @@ module group_tracker #(
         row_group = row_group | index[5:0];
   end
 
-  // One multiplexer serves the granted row and the register read. A grant
-  // comes at most every third cycle, so the read is never held off for long.
-  wire [5:0] shared_index = row_grant ? row_group : grp_read_index;
-
-  assign row_count   = count_of[shared_index];
-  assign row_base    = base_of[shared_index];
-  assign row_pointer = pointer_of[shared_index];
+  assign row_count   = count_of[row_group];
+  assign row_base    = base_of[row_group];
+  assign row_pointer = pointer_of[row_group];
 
   // Taken at the grant and written back, one on, at the row's last member.
   always @(posedge clk or negedge rst_n) begin
@@ -399,6 +395,9 @@ module group_tracker #(
 
   // REGISTER READ
 
+  // The read has its own multiplexer and loads in every cycle, because the
+  // register file takes grp_rdata two cycles after it sets grp_read_index,
+  // with a new index in every cycle of its overlap walk.
   reg        read_running;
   reg [8:0]  read_bound;
   reg [10:0] read_pointer_value;
@@ -414,13 +413,13 @@ module group_tracker #(
       read_enable <= 1'b0;
       read_count <= 7'd0;
       read_base <= 13'd0;
-    end else if (!row_grant) begin
-      read_running <= running_vec[shared_index];
-      read_bound <= bound_of[shared_index];
-      read_pointer_value <= row_pointer;
-      read_enable <= enable_vec[shared_index];
-      read_count <= row_count;
-      read_base <= row_base;
+    end else begin
+      read_running <= running_vec[grp_read_index];
+      read_bound <= bound_of[grp_read_index];
+      read_pointer_value <= pointer_of[grp_read_index];
+      read_enable <= enable_vec[grp_read_index];
+      read_count <= count_of[grp_read_index];
+      read_base <= base_of[grp_read_index];
     end
   end
 

@@ -610,6 +610,30 @@ module group_tracker_tb;
     check(grant_count == 4 && grant_group[3] == 47 && last_cycle == grant_cycle[3] + 1 + 64,
           "64-member row read in 64 consecutive cycles");
 
+    // Register reads in every cycle while rows are granted: grp_rdata holds
+    // the group of the index set in the cycle before
+    wait_idle;
+    reset_all(1'b0);
+    hold_buffers = 1'b1;
+    for (g = 0; g < GROUPS; g = g + 1)
+      configure(g, g < 4, 7'd1 + g, 13'd100 * g + 13'd7);
+    for (g = 0; g < 4; g = g + 1)
+      start_group(g, 11'd20 * g, 60);
+    hold_buffers = 1'b0;
+    first = grant_count;
+    wrong = 0;
+    for (k = 0; k < 400; k = k + 1) begin
+      g = (k * 29 + 5) % GROUPS;
+      grp_read_index = g;
+      tick;
+      if (grp_rdata[31:0] != {g < 4, 8'd0, 7'd1 + g[6:0], 3'd0, 13'd100 * g[12:0] + 13'd7})
+        wrong = wrong + 1;
+    end
+    check(grant_count - first > 50, "rows granted during the register reads");
+    check(wrong == 0, "register read returns the group of its own index");
+    if (wrong != 0)
+      $display("  %0d of 400 reads returned another group", wrong);
+
     ticks(10);
     check(mixed == 0, "no grant while another row is read");
     check(address_errors == 0, "bank reads at base + s*L + (pointer mod L) in consecutive cycles");

@@ -163,6 +163,68 @@ module slot_demapper #(
     end
   endfunction
 
+  // MFI CHECK
+  // A member's stored MFI changes when the K4 of its multiframe 10, 42 or 74
+  // is folded. Within MFI_SLACK VC bytes of that K4 the fold may not have
+  // been written yet, so the value before is taken as well. The slack covers
+  // the fold pointer and engine after a round of K4 bytes of every member.
+  localparam [7:0] MFI_SLACK = 8'd16;
+
+  function [1:0] third_sum;
+    input [1:0] a;
+    input [1:0] b;
+    reg   [2:0] sum;
+    begin
+      sum = {1'b0, a} + {1'b0, b};
+      third_sum = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+    end
+  endfunction
+
+  // {near, third of the last MFI update} of a stream position
+  function [2:0] mfi_phase;
+    input [6:0] multiframe;
+    input [7:0] byte_number;
+    input [1:0] thirds;
+    input       settled;
+    input [7:0] k4;
+    input [7:0] cycle;
+    reg   [6:0] k4_multiframe;
+    reg   [7:0] after;
+    reg   [1:0] third;
+    reg         near;
+    begin
+      if (byte_number >= k4)
+        k4_multiframe = multiframe;
+      else
+        k4_multiframe = (multiframe == 7'd0) ? 7'd95 : multiframe - 7'd1;
+      after = slot_diff(byte_number, k4, cycle);
+      third = (k4_multiframe >= 7'd74) ? 2'd2 : (k4_multiframe >= 7'd42) ? 2'd1 : (k4_multiframe >= 7'd10) ? 2'd0 : 2'd2;
+      near = settled && (k4_multiframe == 7'd10 || k4_multiframe == 7'd42 || k4_multiframe == 7'd74) && after < MFI_SLACK;
+      mfi_phase = {near, third_sum(third, thirds)};
+    end
+  endfunction
+
+  // The MFI must follow the least-delayed member's by the MFI updates
+  // between their positions, or by one less (near) or one more (least near).
+  function mfi_wrong;
+    input [4:0] mfi;
+    input [2:0] phase;
+    input [4:0] least;
+    input [2:0] least_phase;
+    reg   [4:0] updates;
+    reg   [4:0] step;
+    begin
+      if (phase[1:0] == least_phase[1:0])
+        updates = 5'd0;
+      else if (phase[1:0] == third_sum(least_phase[1:0], 2'd1))
+        updates = 5'd1;
+      else
+        updates = 5'd31;
+      step = mfi - least - updates;
+      mfi_wrong = !(step == 5'd0 || (phase[2] && step == 5'd31) || (least_phase[2] && step == 5'd1));
+    end
+  endfunction
+
   // WRITE MASK FIELDS
   // Every mask the engine writes sets or clears whole groups of bits, so one
   // register bit per group is kept. A new mask that splits a group needs a
@@ -735,6 +797,7 @@ module slot_demapper #(
   reg  [6:0] least_dm;
   reg  [7:0] least_db;
   reg  [4:0] least_mfi;
+  reg  [2:0] least_phase;
   reg        bound_valid;
   reg  [8:0] bound_member;
   reg  [8:0] bound_lin;
@@ -757,6 +820,7 @@ module slot_demapper #(
   reg  [6:0]  c2_dmd;
   reg  [6:0]  c2_dmres;
   reg         c2_resolve;
+  reg  [1:0]  c2_thirds_taken;
   reg  [6:0]  c3_k;
   reg         c3_oor;
   reg         c3_writing;
@@ -814,6 +878,7 @@ module slot_demapper #(
       c2_resolve <= c2_can_resolve;
       c2_dmd <= c2_can_resolve ? mf_less_thirds(c1_dm0, c2_thirds) : c1_dm0;
       c2_dmres <= mf_less_thirds(e_dm, c2_thirds);
+      c2_thirds_taken <= c2_can_resolve ? c2_thirds : 2'd0;
     end
   end
 
@@ -822,8 +887,8 @@ module slot_demapper #(
   wire       c3_neg = c2_dmd >= 7'd48;
   wire [8:0] c3_lin = (c2_dmd == 7'd0) ? {1'b0, c1_dbd} : {1'b0, c1_dbd} + {1'b0, vc_bytes};
   wire       c3_over = !c3_neg && (c2_dmd >= 7'd2 || c3_lin > delay_range);
-  wire [4:0] c3_mfi_diff = e_sh2[10:6] - least_mfi;
-  wire       c3_mfi_bad = c3_mfi_diff != 5'd0 && c3_mfi_diff != 5'd1 && c3_mfi_diff != 5'd31;
+  wire [2:0] c3_phase = mfi_phase(c2_mfm, c2_b, c2_thirds_taken, e_st == ST_ALIGNED, k4_byte, vc_bytes);
+  wire       c3_mfi_bad = mfi_wrong(e_sh2[10:6], c3_phase, least_mfi, least_phase);
   wire       c3_oor_now = c3_aligned && least_valid && (c3_over || c3_mfi_bad);
 
   always @(posedge clk) begin
@@ -1177,10 +1242,9 @@ module slot_demapper #(
   reg  [7:0] sb_db;
   reg  [7:0] sb_dbd;
   reg  [6:0] sb_dm0;
-  reg        sb_mfi_bad;
   reg  [4:0] sb_mfi;
-
-  wire [4:0] sa_mfi_diff = sa_mfi - least_mfi;
+  reg  [7:0] sb_b;
+  reg  [6:0] sb_mfm;
 
   always @(posedge clk) begin
     sb_member <= sa_member;
@@ -1194,8 +1258,9 @@ module slot_demapper #(
     sb_db <= sa_db;
     sb_dbd <= slot_diff(sa_db, least_db, vc_bytes);
     sb_dm0 <= mf_diff(sa_dm, least_dm, sa_db < least_db);
-    sb_mfi_bad <= sa_mfi_diff != 5'd0 && sa_mfi_diff != 5'd1 && sa_mfi_diff != 5'd31;
     sb_mfi <= sa_mfi;
+    sb_b <= slot_diff(r_slot, sa_db, vc_bytes);
+    sb_mfm <= mf_diff(r_mf, sa_dm, r_slot < sa_db);
   end
 
   // SCAN SC: NEAREST THIRD FOR UNRESOLVED MEMBERS
@@ -1210,8 +1275,8 @@ module slot_demapper #(
   reg  [7:0] sc_db;
   reg  [7:0] sc_dbd;
   reg  [6:0] sc_dmd;
-  reg        sc_mfi_bad;
   reg  [4:0] sc_mfi;
+  reg  [2:0] sc_phase;
 
   wire [6:0] sb_near = (sb_dm0 >= 7'd80) ? sb_dm0 - 7'd80 : sb_dm0 + 7'd16;
   wire [1:0] sb_thirds = (sb_st != ST_UNRES) ? 2'd0 : (sb_near >= 7'd64) ? 2'd2 : (sb_near >= 7'd32) ? 2'd1 : 2'd0;
@@ -1228,8 +1293,8 @@ module slot_demapper #(
     sc_db <= sb_db;
     sc_dbd <= sb_dbd;
     sc_dmd <= mf_less_thirds(sb_dm0, sb_thirds);
-    sc_mfi_bad <= sb_mfi_bad;
     sc_mfi <= sb_mfi;
+    sc_phase <= mfi_phase(sb_mfm, sb_b, sb_thirds, sb_st == ST_ALIGNED, k4_byte, vc_bytes);
   end
 
   // SCAN SE: RANGE
@@ -1247,6 +1312,7 @@ module slot_demapper #(
   reg        se_over;
   reg        se_mfi_bad;
   reg  [4:0] se_mfi;
+  reg  [2:0] se_phase;
 
   wire [8:0] sc_lin = (sc_dmd == 7'd0) ? {1'b0, sc_dbd} : {1'b0, sc_dbd} + {1'b0, vc_bytes};
 
@@ -1263,8 +1329,9 @@ module slot_demapper #(
     se_neg <= sc_dmd >= 7'd48;
     se_lin <= sc_lin;
     se_over <= sc_dmd < 7'd48 && (sc_dmd >= 7'd2 || sc_lin > delay_range);
-    se_mfi_bad <= sc_mfi_bad;
+    se_mfi_bad <= mfi_wrong(sc_mfi, sc_phase, least_mfi, least_phase);
     se_mfi <= sc_mfi;
+    se_phase <= sc_phase;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -1420,8 +1487,10 @@ module slot_demapper #(
   end
 
   always @(posedge clk) begin
-    if (sd_least)
+    if (sd_least) begin
       least_mfi <= se_mfi;
+      least_phase <= se_phase;
+    end
   end
 
   // READ POINTER AT RESTART

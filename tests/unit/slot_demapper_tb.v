@@ -173,6 +173,7 @@ module slot_demapper_tb;
   reg     present [0:335];
   reg     corrupt [0:335];
   reg [5:0] sent_sq [0:335];
+  integer mfi_offset [0:335];
   reg [5:0] cfg_group [0:335];
   reg [5:0] cfg_sq [0:335];
 
@@ -314,7 +315,7 @@ module slot_demapper_tb;
     reg bit2;
     begin
       f = (x / vcb) % 32;
-      mfi = (x / (32 * vcb)) % 32;
+      mfi = (x / (32 * vcb) + mfi_offset[member]) % 32;
       bit1 = (f >= 1 && f <= 9);
       if (corrupt[member])
         bit1 = !bit1;
@@ -478,6 +479,7 @@ module slot_demapper_tb;
       present[m] = 1'b0;
       corrupt[m] = 1'b0;
       sent_sq[m] = 6'd0;
+      mfi_offset[m] = 0;
       cfg_group[m] = 6'd0;
       cfg_sq[m] = 6'd0;
       pay_count[m] = 0;
@@ -532,6 +534,20 @@ module slot_demapper_tb;
     present[251] = 1'b1;
     present[7] = 1'b1;
 
+    // group 3: least 20, aligned first; 21 is 16 ms and 30 bytes later, 22
+    // and 23 send an MFI one above and one below at 131 bytes, 24 is right
+    // at 131 bytes
+    for (m = 20; m < 25; m = m + 1) begin
+      configure(m[8:0], 1'b1, 6'd3, m[5:0] - 6'd20);
+      sent_sq[m] = m[5:0] - 6'd20;
+      delay[m] = 1010 + 131;
+    end
+    present[20] = 1'b1;
+    delay[20] = 1010;
+    delay[21] = 1010 + 32 * vcb + 30;
+    mfi_offset[22] = 1;
+    mfi_offset[23] = 31;
+
     // start close to the alignment signal: member multiframe 24 of 32
     tumf_now = 32 * 6;
     while ((tumf_now - delay[0] / vcb) % 32 != 0)
@@ -568,14 +584,39 @@ module slot_demapper_tb;
     check(pay_count[63] > 0, "member 63 still writes");
     check(pay_errors == 0, "payload positions through justification");
 
-    // loss of multiframe: member 5 loses the alignment signal for two 16 ms multiframes
+    // loss of multiframe: member 5 loses the alignment signal for two 16 ms
+    // multiframes, while group 3's other members come in
     corrupt[5] = 1'b1;
+    for (m = 21; m < 25; m = m + 1)
+      present[m] = 1'b1;
     multiframes(tumf_now, 70, 0);
     tumf_now = tumf_now + 70;
     mreg(1'b0, 9'd5, 1'b1, 32'd0);
     check(!rdata[31] && rdata[30], "member 5 in LOM");
     check(lom_events >= 1, "LOM event");
     corrupt[5] = 1'b0;
+    for (m = 20; m < 25; m = m + 1) begin
+      mreg(1'b0, m[8:0], 1'b1, 32'd0);
+      check(rdata[31] && rdata[28] == (m >= 21 && m <= 23), "OOR by MFI only where the MFI does not follow the delay");
+      if (rdata[28] != (m >= 21 && m <= 23))
+        $display("  member %0d status %h, %0d bytes written", m, rdata, pay_count[m]);
+    end
+    check(pay_count[21] == 0 && pay_count[22] == 0 && pay_count[23] == 0, "members OOR by MFI write nothing");
+    if (pay_count[21] + pay_count[22] + pay_count[23] != 0)
+      $display("  bytes written %0d %0d %0d", pay_count[21], pay_count[22], pay_count[23]);
+    check(g_running[3] && g_bound[3] == 9'd24 && pay_count[24] > 100, "group 3 runs with the member 131 bytes later as bound");
+    for (m = 21; m < 24; m = m + 1) begin
+      configure(m[8:0], 1'b0, 6'd3, m[5:0] - 6'd20);
+      present[m] = 1'b0;
+      mfi_offset[m] = 0;
+    end
+    // members 20 and 24 across their next MFI update: no OOR and no restart
+    last = g_restarts[3];
+    multiframes(tumf_now, 36, 0);
+    tumf_now = tumf_now + 36;
+    check(g_restarts[3] == last && g_running[3], "group 3 keeps running across the MFI update");
+    mreg(1'b0, 9'd24, 1'b1, 32'd0);
+    check(rdata[31] && !rdata[28], "member 24 stays in range across the MFI update");
 
     // ingress reset: alignment lost, configuration kept
     @(negedge clk);

@@ -241,11 +241,22 @@ port is free:
   g, with its MFI.
 - Pass 2 chooses the 16 ms third of each newly aligned member nearest the
   least delay, evaluates OOR (more than 252 or 187 VC bytes later than the
-  least delay, or an MFI more than one away), decides which members write
+  least delay, or an MFI that does not follow its position), decides which members write
   (enabled, aligned, not SQM, not OOR), and finds the bound member: the
   writing member with the largest delay, where a later member in bus order
   wins a tie. That member's word completes last in the round, so a row is
   complete when its bound write is in the bank.
+
+A member's stored MFI changes at the fold of the K4 in its multiframe 10, 42
+or 74. Pass 1 keeps, with the least-delayed member's MFI, the third of the 96
+multiframes in which that member's MFI last changed, and the MFI check takes
+the same from each member's present position. The member's MFI must equal the
+least-delayed member's when both last changed in the same third, be one higher
+when the member's third is the next one, and one lower when it is the one
+before. Within 16 VC bytes after its K4 the fold may not have been written
+yet, so the value one lower is also accepted for a resolved member that
+close to its own K4, and one higher when the least-delayed member was that
+close to its K4 when pass 1 read it.
 
 A member whose OOR, W or third must change is queued for an engine update, and
 the scan issues no reads while that queue is not empty. A group with no

@@ -34,10 +34,12 @@ module register_ring (
   localparam [5:0] DEADLINE = 6'd24;
 
   // INPUT LINE
-  // A frame may start in the first cycle after rst_n rises, while the ring
-  // domain is still held by its reset synchronizer. The input line is cleared
-  // by rst_n itself and is three stages long, so the receiver, once released,
-  // still sees that first bit, and never a bit from before the release.
+  // A frame may start from the second ring_clk edge after rst_n rises, while
+  // the ring domain is still held by its reset synchronizer. The input line is
+  // cleared by rst_n itself and is three stages long, so the receiver, once
+  // released, still sees that first bit, and never a bit from before the
+  // release. A start bit at the first edge can fall within the line's reset
+  // recovery time and be lost.
   reg  [2:0]  din_line;
   wire        din_q = din_line[2];
 

@@ -228,6 +228,7 @@ module group_tracker #(
           member_count <= config_count;
           base <= config_base;
           running <= 1'b0;
+          bound_member <= 9'd0;
         end else if (scan_hit) begin
           running <= scan_run;
           bound_member <= scan_member;

@@ -1086,7 +1086,7 @@ module slot_demapper #(
             scan_running <= bound_valid;
             scan_bound <= bound_member;
             scan_restart <= g_restart;
-            scan_read_pointer <= rp_next;
+            scan_read_pointer <= bound_valid ? rp_next : 11'd0;
           end
         endcase
       end
@@ -1321,6 +1321,7 @@ module slot_demapper #(
       sc_free_used <= 1'b0;
       least_valid <= 1'b0;
       bound_valid <= 1'b0;
+      bound_member <= 9'd0;
       dig_a <= 2'd0;
       dig_k <= 2'd0;
       dig_l <= 3'd0;
@@ -1381,6 +1382,7 @@ module slot_demapper #(
             sc_changed <= 1'b0;
             sc_free_used <= 1'b0;
             bound_valid <= 1'b0;
+            bound_member <= 9'd0;
             rp_dm <= least_dm;
             rp_db <= least_db;
           end

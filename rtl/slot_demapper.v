@@ -737,7 +737,7 @@ module slot_demapper #(
   reg  [4:0] least_mfi;
   reg        bound_valid;
   reg  [8:0] bound_member;
-  reg  [8:0] bound_lin;
+  reg  [14:0] bound_key;
   reg  [6:0] rp_dm;
   reg  [7:0] rp_db;
   reg  [10:0] rp_next;
@@ -1242,13 +1242,17 @@ module slot_demapper #(
   reg        se_w;
   reg  [6:0] se_dm;
   reg  [7:0] se_db;
-  reg        se_neg;
   reg  [8:0] se_lin;
+  reg  [14:0] se_key;
   reg        se_over;
   reg        se_mfi_bad;
   reg  [4:0] se_mfi;
 
   wire [8:0] sc_lin = (sc_dmd == 7'd0) ? {1'b0, sc_dbd} : {1'b0, sc_dbd} + {1'b0, vc_bytes};
+
+  // Delay order key: the signed multiframe difference offset by 48, then the
+  // slot difference. A newly resolved member may lie below the least delay.
+  wire [6:0] sc_order = (sc_dmd >= 7'd48) ? sc_dmd - 7'd48 : sc_dmd + 7'd48;
 
   always @(posedge clk) begin
     se_member <= sc_member;
@@ -1260,8 +1264,8 @@ module slot_demapper #(
     se_w <= sc_w;
     se_dm <= sc_dm;
     se_db <= sc_db;
-    se_neg <= sc_dmd >= 7'd48;
     se_lin <= sc_lin;
+    se_key <= {sc_order, sc_dbd};
     se_over <= sc_dmd < 7'd48 && (sc_dmd >= 7'd2 || sc_lin > delay_range);
     se_mfi_bad <= sc_mfi_bad;
     se_mfi <= sc_mfi;
@@ -1302,8 +1306,8 @@ module slot_demapper #(
   wire       sd_counted = sd_aligned && (!sd_unres || sd_resolve);
   wire       sd_oor = sd_counted && least_valid && (se_over || se_mfi_bad);
   wire       sd_writing = sd_counted && !se_sqm && !sd_oor;
-  wire [8:0] sd_lin = (!least_valid || se_neg) ? 9'd0 : se_lin;
-  wire       sd_bound = sd_p2 && sd_writing && (!bound_valid || sd_lin >= bound_lin);
+  wire [14:0] sd_key = least_valid ? se_key : 15'd0;
+  wire       sd_bound = sd_p2 && sd_writing && (!bound_valid || sd_key >= bound_key);
   assign     sd_push = sd_p2 && (sd_oor != se_oor || sd_writing != se_w || sd_resolve);
   assign     uq_push = sd_push && !scan_abort;
   assign     uq_push_data = {se_member, sd_free};
@@ -1371,7 +1375,7 @@ module slot_demapper #(
       if (sd_bound) begin
         bound_valid <= 1'b1;
         bound_member <= se_member;
-        bound_lin <= sd_lin;
+        bound_key <= sd_key;
       end
 
       case (sc_state)

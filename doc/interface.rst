@@ -242,9 +242,6 @@ member. The MFI alone never sets it.
 
 The chip re-evaluates least delay, bound member and OOR for every member at
 least once every 2 ms, so a change in alignment takes effect within 2 ms.
-A pointer justification of a writing member pauses its group's rows until the
-chip has re-evaluated that group, which it does ahead of the other groups. The
-group then restarts if its bound member has changed.
 
 A configuration whose region ``[base, base + n*L)`` passes 8,192 words, or
 overlaps the region of another enabled group, is refused when the group is

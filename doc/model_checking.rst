@@ -327,13 +327,8 @@ What the models leave out
   read, and every staged word written, before the next word time. The
   throughput run must show that this holds, and any longer lag reduces the
   coverage.
-- Pointer justifications. A member's delay is fixed while it is aligned,
-  because a step of one byte lies inside a word. The hold that a
-  justification of a writing member puts on its group until a clean scan
-  commit, and the restart when the bound member has changed, are left to the
-  bench.
-- Bank read/write arbitration stalls, restart, member alarms and the
-  justification hold in the tracker pipeline model, which takes bound writes as free inputs and drains
+- Bank read/write arbitration stalls, restart and member alarms in the
+  tracker pipeline model, which takes bound writes as free inputs and drains
   a whole row buffer in one cycle.
 - Delays more than half the delay cycle apart, alignment itself, the VT1.5
   lap set from the group, and runs with more than five demapper events.

@@ -260,16 +260,6 @@ compared delays taken on both sides of a step, so it is repeated without a
 commit (a changed W is kept as the group entry's dirty bit). Justifications
 happen in two rounds of each TU multiframe, so this repeats few passes.
 
-A justification of a writing member can change which member is the bound, so
-at S6 it marks the member's group held in the tracker (``justify_hold``,
-``justify_group``). A held group reads no rows but goes on counting its bound
-writes. The scan visits held groups before it goes on with the rotation, and
-its commit releases the hold (``scan_release``) unless a justification came
-after the passes. The commit restarts the group if the bound member changed,
-otherwise the rows counted meanwhile are read. Without the hold, rows would
-follow the old bound until the group's next visit and could be read before
-the new bound member has written them.
-
 One group takes two reads of every member. Counting about 31% free port
 cycles at full load, a visit of every member takes about 0.8 ms with 48 groups
 of VC-12 and about 1.4 ms with 64 groups of VT1.5, inside the 2 ms required.
@@ -305,7 +295,7 @@ sits inside the loop.
 Group registers
 ~~~~~~~~~~~~~~~
 
-Each group has its own registers in the tracker, 52 flip-flops a group.
+Each group has its own registers in the tracker, 51 flip-flops a group.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +321,6 @@ Each group has its own registers in the tracker, 52 flip-flops a group.
    * - generation
      - 1
      - inverted at every restart
-   * - held
-     - 1
-     - set by a justification of a writing member, cleared by a commit
 
 The bound member's written position is kept as its distance from the read
 pointer, so it is ``read_pointer + unread_rows``. While the position is known
@@ -380,9 +367,7 @@ The events of one cycle for one group are taken in this order.
      - configuration loaded; running cleared; read pointer 0; waits to follow
    * - delay scan commit
      - running and bound member loaded; with restart, read pointer loaded and
-       the group waits for it; held cleared if released
-   * - justification of a writing member
-     - held set, ahead of a release in the same cycle
+       the group waits for it
    * - egress reset, position known
      - read pointer 0, unread rows 0; waits to follow
    * - bound-write completion, position not known
@@ -403,7 +388,7 @@ Grant loop
 The loop's registers are ``grant_onehot`` (the group of the row being read),
 ``priority_mask`` (the groups above the last grant), ``row_active``,
 ``alloc_buffer`` and every group's ``unread_rows``, ``written_valid``,
-``running``, ``held`` and ``enable``. Every group forms its request from its own
+``running`` and ``enable``. Every group forms its request from its own
 registers. A choice is made only while no row is read or at a row's last
 member, so the group of an active row requests only if it has a second unread
 row. The choice therefore sees the advance in the same cycle, and ``row_last``

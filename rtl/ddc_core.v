@@ -106,10 +106,6 @@ module ddc_core #(
   wire [8:0]  scan_bound;
   wire        scan_restart;
   wire [10:0] scan_read_pointer;
-  wire        scan_release;
-  wire [GROUPS-1:0] scan_held;
-  wire        justify_hold;
-  wire [5:0]  justify_group;
   wire        mreg_req;
   wire        mreg_write;
   wire [8:0]  mreg_member;
@@ -155,10 +151,6 @@ module ddc_core #(
     .scan_bound(scan_bound),
     .scan_restart(scan_restart),
     .scan_read_pointer(scan_read_pointer),
-    .scan_release(scan_release),
-    .scan_held(scan_held),
-    .justify_hold(justify_hold),
-    .justify_group(justify_group),
     .mreg_req(mreg_req),
     .mreg_write(mreg_write),
     .mreg_member(mreg_member),
@@ -318,10 +310,6 @@ module ddc_core #(
     .scan_bound(scan_bound),
     .scan_restart(scan_restart),
     .scan_read_pointer(scan_read_pointer),
-    .scan_release(scan_release),
-    .scan_held(scan_held),
-    .justify_hold(justify_hold),
-    .justify_group(justify_group),
     .wr_done(wr_done),
     .wr_done_group(wr_done_group),
     .wr_done_position(wr_done_position),

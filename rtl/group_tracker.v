@@ -19,10 +19,6 @@ module group_tracker #(
   input  wire [8:0]  scan_bound,
   input  wire        scan_restart,
   input  wire [10:0] scan_read_pointer,
-  input  wire        scan_release,
-  output wire [GROUPS-1:0] scan_held,
-  input  wire        justify_hold,
-  input  wire [5:0]  justify_group,
 
   input  wire        wr_done,
   input  wire [5:0]  wr_done_group,
@@ -118,9 +114,6 @@ module group_tracker #(
   reg [8:0]  scan_member;
   reg        scan_restarting;
   reg [10:0] scan_pointer;
-  reg        scan_releasing;
-  reg        justify_seen;
-  reg [5:0]  justify_target;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,9 +128,6 @@ module group_tracker #(
       scan_member <= 9'd0;
       scan_restarting <= 1'b0;
       scan_pointer <= 11'd0;
-      scan_releasing <= 1'b0;
-      justify_seen <= 1'b0;
-      justify_target <= 6'd0;
     end else begin
       config_seen <= grp_write;
       if (grp_write) begin
@@ -152,9 +142,6 @@ module group_tracker #(
       scan_member <= scan_bound;
       scan_restarting <= scan_restart;
       scan_pointer <= scan_read_pointer;
-      scan_releasing <= scan_release;
-      justify_seen <= justify_hold;
-      justify_target <= justify_group;
     end
   end
 
@@ -192,7 +179,6 @@ module group_tracker #(
   wire [63:0] config_select = decode(config_group);
   wire [63:0] scan_select   = decode(scan_target);
   wire [63:0] wr_select     = decode(wr_group);
-  wire [63:0] justify_select = decode(justify_target);
 
   genvar g;
   generate
@@ -207,12 +193,10 @@ module group_tracker #(
       reg [8:0]  bound_member;
       reg        running;
       reg        generation;   // flips at every restart
-      reg        held;         // no rows until a clean commit
 
       wire config_hit  = config_seen & config_select[g];
       wire scan_hit    = scan_seen & scan_select[g];
       wire restart_hit = scan_hit & scan_restarting;
-      wire justify_hit = justify_seen & justify_select[g];
       // A bound write looked up before the last restart may belong to the old
       // bound member, so it only counts if its generation matches the group's.
       // One bit is enough because a group's commits are a scan visit apart,
@@ -228,7 +212,7 @@ module group_tracker #(
       wire in_row    = grant_onehot[g] & row_active;
       wire rows_left = in_row ? (|unread_rows[5:1]) : (|unread_rows);
 
-      assign request[g]    = enable & running & ~held & written_valid & rows_left & ~config_hit & ~restart_hit;
+      assign request[g]    = enable & running & written_valid & rows_left & ~config_hit & ~restart_hit;
       assign cancel_hit[g] = grant_onehot[g] & (config_hit | restart_hit);
 
       always @(posedge clk or negedge rst_n) begin
@@ -295,20 +279,6 @@ module group_tracker #(
         end
       end
 
-      // A commit releases the hold only if no justification came after its
-      // passes, and a hold set in the same cycle stands.
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-          held <= 1'b0;
-        else if (config_hit)
-          held <= 1'b0;
-        else if (justify_hit)
-          held <= 1'b1;
-        else if (scan_hit && scan_releasing)
-          held <= 1'b0;
-      end
-
-      assign scan_held[g]   = held;
       assign base_of[g]     = base;
       assign count_of[g]    = member_count;
       assign pointer_of[g]  = read_pointer;

@@ -29,10 +29,6 @@ module slot_demapper #(
   output reg  [8:0]  scan_bound,
   output reg         scan_restart,
   output reg  [10:0] scan_read_pointer,
-  output reg         scan_release,
-  input  wire [GROUPS-1:0] scan_held,
-  output reg         justify_hold,
-  output reg  [5:0]  justify_group,
   input  wire        mreg_req,
   input  wire        mreg_write,
   input  wire [8:0]  mreg_member,
@@ -488,21 +484,6 @@ module slot_demapper #(
   wire k4_set = s6_vc_byte && s6_en && s6_st != ST_PTR && s6_b == k4_byte;
   wire v5_event = s6_valid && s6_en && s6_kind == 2'b01 && (s6_st == ST_PTR || s6_b != 8'd0);
 
-  // JUSTIFICATION HOLD
-  // A writing member's justification can change which member is its group's
-  // bound. The tracker then holds the group's rows until a scan visit that
-  // saw no justification has committed the group again.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      justify_hold <= 1'b0;
-    else
-      justify_hold <= s6_valid && s6_kind[1] && s6_writing && !flush;
-  end
-
-  always @(posedge clk) begin
-    justify_group <= s6_grp;
-  end
-
   // V5 QUEUE
   // A V5 that restarts a member's count is written without a read. When the
   // queue is full the V5 is kept as a burst flag below. A correction still
@@ -750,8 +731,6 @@ module slot_demapper #(
   reg        sc_bad;
   reg        sc_changed;
   reg        sc_free_used;
-  reg        sc_late;                  // justification after the passes
-  reg  [5:0] sc_turn;                  // next group in plain rotation
   reg        least_valid;
   reg  [6:0] least_dm;
   reg  [7:0] least_db;
@@ -1108,7 +1087,6 @@ module slot_demapper #(
             scan_bound <= bound_member;
             scan_restart <= g_restart;
             scan_read_pointer <= bound_valid ? rp_next : 11'd0;
-            scan_release <= !sc_late;
           end
         endcase
       end
@@ -1337,27 +1315,10 @@ module slot_demapper #(
   // SCAN SEQUENCE
   wire       sc_next_group = sc_state == SC_WAIT && eng_scan_done && eng_op == OP_COMMIT;
 
-  // Held groups are visited before the rotation goes on, lowest first.
-  reg        held_any;
-  reg  [5:0] held_next;
-  integer    held_index;
-
-  always @(*) begin
-    held_any = 1'b0;
-    held_next = 6'd0;
-    for (held_index = GROUPS - 1; held_index >= 0; held_index = held_index - 1)
-      if (scan_held[held_index] && held_index[5:0] != sc_group) begin
-        held_any = 1'b1;
-        held_next = held_index[5:0];
-      end
-  end
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sc_state <= SC_P1;
       sc_group <= 6'd0;
-      sc_turn <= 6'd1;
-      sc_late <= 1'b0;
       sc_issued <= 1'b0;
       sc_bad <= 1'b0;
       sc_changed <= 1'b0;
@@ -1371,7 +1332,6 @@ module slot_demapper #(
       dig_n <= 2'd0;
     end else if (scan_abort) begin
       sc_state <= SC_P1;
-      sc_late <= 1'b0;
       sc_issued <= 1'b0;
       sc_bad <= 1'b0;
       least_valid <= 1'b0;
@@ -1382,8 +1342,6 @@ module slot_demapper #(
     end else begin
       if ((justify_seen || any_j) && sc_state != SC_REQ && sc_state != SC_WAIT)
         sc_bad <= 1'b1;
-      if (justify_seen && (sc_state == SC_REQ || sc_state == SC_WAIT))
-        sc_late <= 1'b1;
 
       if (scan_grant) begin
         dig_a <= dig_a + 2'd1;
@@ -1456,16 +1414,11 @@ module slot_demapper #(
         default: begin
           if (eng_scan_done) begin
             sc_state <= SC_P1;
-            sc_late <= 1'b0;
             sc_issued <= 1'b0;
             sc_bad <= 1'b0;
             least_valid <= 1'b0;
-            if (sc_next_group && held_any) begin
-              sc_group <= held_next;
-            end else if (sc_next_group) begin
-              sc_group <= sc_turn;
-              sc_turn <= (sc_turn == GROUPS - 1) ? 6'd0 : sc_turn + 6'd1;
-            end
+            if (sc_next_group)
+              sc_group <= (sc_group == GROUPS - 1) ? 6'd0 : sc_group + 6'd1;
           end
         end
       endcase

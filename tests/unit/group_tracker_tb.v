@@ -25,10 +25,6 @@ module group_tracker_tb;
   reg  [8:0]  scan_bound = 9'd0;
   reg         scan_restart = 1'b0;
   reg  [10:0] scan_read_pointer = 11'd0;
-  reg         scan_release = 1'b1;
-  wire [GROUPS-1:0] scan_held;
-  reg         justify_hold = 1'b0;
-  reg  [5:0]  justify_group = 6'd0;
 
   reg         wr_done = 1'b0;
   reg  [5:0]  wr_done_group = 6'd0;
@@ -68,7 +64,6 @@ module group_tracker_tb;
     .grp_read_index(grp_read_index), .grp_rdata(grp_rdata),
     .scan_commit(scan_commit), .scan_group(scan_group), .scan_running(scan_running),
     .scan_bound(scan_bound), .scan_restart(scan_restart), .scan_read_pointer(scan_read_pointer),
-    .scan_release(scan_release), .scan_held(scan_held), .justify_hold(justify_hold), .justify_group(justify_group),
     .wr_done(wr_done), .wr_done_group(wr_done_group), .wr_done_position(wr_done_position),
     .wr_done_generation(wr_done_generation),
     .lookup_group(lookup_group), .lookup_base(lookup_base), .lookup_count(lookup_count),

@@ -800,7 +800,7 @@ module slot_demapper #(
   reg  [2:0] least_phase;
   reg        bound_valid;
   reg  [8:0] bound_member;
-  reg  [8:0] bound_lin;
+  reg  [14:0] bound_key;
   reg  [6:0] rp_dm;
   reg  [7:0] rp_db;
   reg  [10:0] rp_next;
@@ -1151,7 +1151,7 @@ module slot_demapper #(
             scan_running <= bound_valid;
             scan_bound <= bound_member;
             scan_restart <= g_restart;
-            scan_read_pointer <= rp_next;
+            scan_read_pointer <= bound_valid ? rp_next : 11'd0;
           end
         endcase
       end
@@ -1307,14 +1307,18 @@ module slot_demapper #(
   reg        se_w;
   reg  [6:0] se_dm;
   reg  [7:0] se_db;
-  reg        se_neg;
   reg  [8:0] se_lin;
+  reg  [14:0] se_key;
   reg        se_over;
   reg        se_mfi_bad;
   reg  [4:0] se_mfi;
   reg  [2:0] se_phase;
 
   wire [8:0] sc_lin = (sc_dmd == 7'd0) ? {1'b0, sc_dbd} : {1'b0, sc_dbd} + {1'b0, vc_bytes};
+
+  // Delay order key: the signed multiframe difference offset by 48, then the
+  // slot difference. A newly resolved member may lie below the least delay.
+  wire [6:0] sc_order = (sc_dmd >= 7'd48) ? sc_dmd - 7'd48 : sc_dmd + 7'd48;
 
   always @(posedge clk) begin
     se_member <= sc_member;
@@ -1326,8 +1330,8 @@ module slot_demapper #(
     se_w <= sc_w;
     se_dm <= sc_dm;
     se_db <= sc_db;
-    se_neg <= sc_dmd >= 7'd48;
     se_lin <= sc_lin;
+    se_key <= {sc_order, sc_dbd};
     se_over <= sc_dmd < 7'd48 && (sc_dmd >= 7'd2 || sc_lin > delay_range);
     se_mfi_bad <= mfi_wrong(sc_mfi, sc_phase, least_mfi, least_phase);
     se_mfi <= sc_mfi;
@@ -1369,8 +1373,8 @@ module slot_demapper #(
   wire       sd_counted = sd_aligned && (!sd_unres || sd_resolve);
   wire       sd_oor = sd_counted && least_valid && (se_over || se_mfi_bad);
   wire       sd_writing = sd_counted && !se_sqm && !sd_oor;
-  wire [8:0] sd_lin = (!least_valid || se_neg) ? 9'd0 : se_lin;
-  wire       sd_bound = sd_p2 && sd_writing && (!bound_valid || sd_lin >= bound_lin);
+  wire [14:0] sd_key = least_valid ? se_key : 15'd0;
+  wire       sd_bound = sd_p2 && sd_writing && (!bound_valid || sd_key >= bound_key);
   assign     sd_push = sd_p2 && (sd_oor != se_oor || sd_writing != se_w || sd_resolve);
   assign     uq_push = sd_push && !scan_abort;
   assign     uq_push_data = {se_member, sd_free};
@@ -1388,6 +1392,7 @@ module slot_demapper #(
       sc_free_used <= 1'b0;
       least_valid <= 1'b0;
       bound_valid <= 1'b0;
+      bound_member <= 9'd0;
       dig_a <= 2'd0;
       dig_k <= 2'd0;
       dig_l <= 3'd0;
@@ -1437,7 +1442,7 @@ module slot_demapper #(
       if (sd_bound) begin
         bound_valid <= 1'b1;
         bound_member <= se_member;
-        bound_lin <= sd_lin;
+        bound_key <= sd_key;
       end
 
       case (sc_state)
@@ -1448,6 +1453,7 @@ module slot_demapper #(
             sc_changed <= 1'b0;
             sc_free_used <= 1'b0;
             bound_valid <= 1'b0;
+            bound_member <= 9'd0;
             rp_dm <= least_dm;
             rp_db <= least_db;
           end

@@ -41,6 +41,10 @@ module ddc_ring_master (
   int      frames_sent;
   int      slow_frames;
   real     longest_turnaround;
+  longint  receive_edges;
+  longint  receive_last_end;          // edge of the last bit of the previous frame, -1 if none
+  int      shortest_gap;
+  int      close_frames;
 
   initial begin
     ring_din = 1'b0;
@@ -54,6 +58,10 @@ module ddc_ring_master (
     frames_sent = 0;
     slow_frames = 0;
     longest_turnaround = 0.0;
+    receive_edges = 0;
+    receive_last_end = -1;
+    shortest_gap = 1000;
+    close_frames = 0;
   end
 
   class ops;
@@ -153,6 +161,7 @@ module ddc_ring_master (
         void'(pending_ends.pop_front());
       end
       receive_count = 0;
+      receive_last_end = -1;
       idle_cycles = 32;
     endtask
 
@@ -199,14 +208,20 @@ module ddc_ring_master (
   end
 
   // RECEIVER
+  // The next device on the ring takes this chip's output under the same rule
+  // as its input, so every gap between returned frames is checked.
   always @(negedge ring_clk) begin
-    if (!receive_enable)
+    receive_edges++;
+    if (!receive_enable) begin
       receive_count = 0;
-    else if (receive_count == 0) begin
+      receive_last_end = -1;
+    end else if (receive_count == 0) begin
       if (ring_dout === 1'b1) begin
         receive_shift = 64'd1;
         receive_count = 1;
         receive_start = $realtime;
+        if (receive_last_end >= 0)
+          gap_seen(receive_edges - receive_last_end - 1);
       end
     end else begin
       receive_shift = {receive_shift[62:0], ring_dout === 1'b1};
@@ -214,9 +229,20 @@ module ddc_ring_master (
       if (receive_count == 64) begin
         returned(receive_shift);
         receive_count = 0;
+        receive_last_end = receive_edges;
       end
     end
   end
+
+  task automatic gap_seen(input longint gap);
+    if (gap < shortest_gap)
+      shortest_gap = gap;
+    if (gap < 32) begin
+      if (close_frames < 3)
+        fail($sformatf("ring frame returned %0d idle cycles after the previous one (at least 32)", gap));
+      close_frames++;
+    end
+  endtask
 
   task automatic returned(input logic [63:0] frame);
     logic [63:0] sent;

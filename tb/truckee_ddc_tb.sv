@@ -645,8 +645,11 @@ module truckee_ddc_tb;
 
   task automatic finish_bench();
     mapper.report();
-    note($sformatf("simulated %0.3f ms; ring frames %0d, longest turnaround %0.1f cycles, %0d past 32",
-                   $realtime / 1.0e6, ring.frames_returned, ring.longest_turnaround, ring.slow_frames));
+    note($sformatf("simulated %0.3f ms; ring frames %0d, longest turnaround %0.1f cycles, %0d past 32, shortest gap %0d cycles, %0d under 32",
+                   $realtime / 1.0e6, ring.frames_returned, ring.longest_turnaround, ring.slow_frames, ring.shortest_gap,
+                   ring.close_frames));
+    if (ring.close_frames > 3)
+      fail($sformatf("%0d ring frames returned less than 32 idle cycles after the previous one", ring.close_frames));
     if (error_count == 0)
       $display("BENCH PASS");
     else

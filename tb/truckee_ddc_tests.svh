@@ -1018,6 +1018,17 @@
       ring.ops::collect(id, status, data);
       ring.ops::expect_read(IRQ_MASK, 32'h7F, 32'h55, "IRQ_MASK after frames that must not execute");
 
+      // A frame executed here, then one for another device at the minimum gap: the second is
+      // handled sooner, and must still leave 32 idle cycles after the first
+      for (int i = 0; i < 4; i++) begin
+        int second;
+        id = ring.ops::post(i % 2 ? OP_WRITE : OP_READ, i < 2 ? IRQ_MASK : GROUP_CONFIG + 7, i < 2 ? 32'h55 : 32'd0);
+        second = ring.ops::post(OP_READ, ID, 32'd0, 4'd1 + i[3:0]);
+        ring.ops::collect(id, status, data);
+        check(status == DONE, $sformatf("executed frame ahead of a passing one: status %b", status));
+        ring.ops::collect(second, status, data);
+      end
+
       // Group regions
       ring.ops::write(IRQ_MASK, 32'h40);
       ring.ops::write(GROUP_CONFIG + 0, {1'b1, 8'd0, 7'd10, 3'd0, 13'd0});
@@ -1259,6 +1270,10 @@
           ids.push_back(ring.ops::post(OP_WRITE, GROUP_CONFIG + group, group_value[group]));
         end else
           ids.push_back(ring.ops::post(OP_READ, GROUP_CONFIG + group, 32'd0));
+
+        // A frame for another device right behind the real access, which is handled sooner
+        ids.push_back(ring.ops::post(plan_range(1, 2), plan_next(), plan_next(), plan_range(1, 15)));
+        passing++;
         foreach (ids[i]) begin
           ring.ops::collect(ids[i], status, data);
           if (i == 3) begin

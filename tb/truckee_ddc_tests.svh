@@ -677,6 +677,7 @@
       ring.ops::expect_read(CONTROL, 32'h31, 32'd0, "CONTROL after rst_n");
       ring.ops::expect_read(GROUP_CONFIG + 0, 32'hFFFF_FFFF, 32'd0, "GROUP_CONFIG 0 after rst_n");
       check_irq_status(7'h7F, 7'h00, "after rst_n");
+      check_idle_groups("GROUP_STATUS after rst_n in traffic");
       start_mapper_after_reset();
       mapper.forget_groups();
       ring.ops::write(GROUP_CONFIG + plan_group[order[0]], group_word(plan_group[order[0]]));
@@ -713,6 +714,17 @@
     endtask
 
     // GROUP AND MEMBER REGISTERS
+    // A group that is not running reads 0 in GROUP_STATUS
+    static task automatic check_idle_groups(input string what, input int step = 1);
+      logic [15:0] addresses [$];
+      logic [31:0] values [$];
+      for (int g = 0; g < GROUPS_CHIP; g += step) begin
+        addresses.push_back(GROUP_STATUS + g);
+        values.push_back(32'd0);
+      end
+      read_all(addresses, values, what);
+    endtask
+
     // A write expected to be refused: the register keeps its value and IRQ_STATUS bit 6 is set
     static task automatic expect_refused(input logic [15:0] address, input logic [31:0] value, input logic [31:0] kept,
                                          input string what);
@@ -918,6 +930,8 @@
       vt = 1'b0;
       framer.vt = 1'b0;
       power_up();
+      #20_000;
+      check_idle_groups("GROUP_STATUS 20 us after rst_n", 5);
 
       // IDCODE straight after trst_n, then after Test-Logic-Reset by tms
       check(tdo === 1'b1, "tdo driven in Test-Logic-Reset");

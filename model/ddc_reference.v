@@ -135,6 +135,7 @@ module ddc_reference (
   int  group_of [MEMBERS_MAX];
   int  sequence_of [MEMBERS_MAX];
   int  sent_sequence [MEMBERS_MAX];
+  int  sent_mfi_offset [MEMBERS_MAX];  // added to the MFI that K4 carries
   bit  justify_positive [MEMBERS_MAX];
   bit  justify_negative [MEMBERS_MAX];
   int  justifications_done [MEMBERS_MAX];
@@ -174,6 +175,7 @@ module ddc_reference (
       group_of[m] = 63;
       sequence_of[m] = m % 64;
       sent_sequence[m] = m % 64;
+      sent_mfi_offset[m] = 0;
       justify_positive[m] = 1'b0;
       justify_negative[m] = 1'b0;
       justifications_done[m] = 0;
@@ -267,6 +269,7 @@ module ddc_reference (
     group_of[member] = group;
     sequence_of[member] = sequence_number;
     sent_sequence[member] = sequence_number;
+    sent_mfi_offset[member] = 0;
     justify_positive[member] = 1'b0;
     justify_negative[member] = 1'b0;
   endtask
@@ -315,7 +318,7 @@ module ddc_reference (
     multiframe = number / vc_bytes(vt);
     b = number % vc_bytes(vt);
     mf16 = multiframe % 32;
-    mfi = (multiframe / 32) % 32;
+    mfi = (multiframe / 32 + sent_mfi_offset[member] + 32) % 32;
     v5 = (b == 0);
     payload = -1;
     spare = mix(number ^ (member << 22));

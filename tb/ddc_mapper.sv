@@ -284,7 +284,7 @@ module ddc_mapper (
 
   // Before its members have settled, a group's rows may carry bytes of members not yet writing
   task automatic finish_block(input int group);
-    int expected, found;
+    int expected, found, step;
     bit jump_allowed;
     blocks[group]++;
     if ($realtime < judge_from[group]) begin
@@ -302,11 +302,19 @@ module ddc_mapper (
     end
     found = find_row(group);
     jump_allowed = (last_row[group] < 0) || (last_row_time[group] < jumps_until[group]);
+    // A restart moves the read pointer to the least-delayed member's next whole word, which lies
+    // ahead of every row already read, so a row sent again or one from before is never a restart.
+    step = (last_row[group] >= 0) ? (found - last_row[group] + lap_words(vt)) % lap_words(vt) : 1;
     if (found >= 0) begin
       if (!jump_allowed) begin
         bad_blocks[group]++;
         if (bad_blocks[group] <= 3)
           fail($sformatf("group %0d sent row %0d after row %0d (rows must follow in order)", group, found, last_row[group]));
+      end
+      else if (step == 0 || step > lap_words(vt) / 2) begin
+        bad_blocks[group]++;
+        if (bad_blocks[group] <= 3)
+          fail($sformatf("group %0d sent row %0d after row %0d (a restart never goes back)", group, found, last_row[group]));
       end
       else if (last_row[group] >= 0)
         note($sformatf("group %0d restarted: row %0d after row %0d", group, found, last_row[group]));

@@ -64,10 +64,11 @@
     // VT1.5
     // Six groups of 56: R2 crossing of the 16 ms boundary with an MFI wrap (group 0), delays that
     // straddle the chip's counter (group 1), a late member (group 2), a plain group (group 3),
-    // loss of multiframe on the bound member (group 4) and a changed received SQ (group 5).
+    // loss of multiframe on the bound member (group 4), a changed received SQ (group 5) and a less-delayed
+    // member that aligns 16 ms late (group 6).
     static task automatic test_vt15();
-      int late, lost, renamed, early, latest, spanning, past, mismatched, missed;
-      realtime renamed_seen, lost_realigned;
+      int late, lost, renamed, early, latest, spanning, past, mismatched, missed, mfi_above, mfi_below, stale, later;
+      realtime renamed_seen, lost_realigned, stale_aligned, later_aligned;
       logic [31:0] status;
       vt = 1'b1;
       framer.vt = 1'b1;
@@ -86,6 +87,23 @@
         plan_group[m] = m % 6;
         plan_sequence[m] = m / 6;
       end
+
+      // Group 6 takes the last three members of group 5: 329 and 323 at one delay, and 335, last of
+      // them on the bus, five bytes less delayed and aligned 16 ms after them
+      group_n[5] = 53;
+      group_n[6] = 3;
+      group_base[6] = 1344 * 5 + 53 * 24;
+      group_mfi[6] = 9;
+      plan_group[329] = 6;
+      plan_sequence[329] = 0;
+      plan_group[323] = 6;
+      plan_sequence[323] = 1;
+      plan_group[335] = 6;
+      plan_sequence[335] = 2;
+      later = 335;
+      plan_lag[329] = 20;
+      plan_lag[323] = 20;
+      plan_lag[later] = 15;
       spread_lags(0, 0, 177);
       group_round[1] = 3328 - 40;
       spread_lags(1, 0, 80);
@@ -97,12 +115,21 @@
       past = member_with(2, 25);
       plan_lag[past] = least_lag(2) + range_bytes(vt) + 1;
       mismatched = member_with(2, 10);
+
+      // The MFI check: sequences 40 and 45 send an MFI one above and one below their own, 131 bytes
+      // behind the least-delayed member, and the path of sequence 35 is 16 ms and 30 bytes longer
+      mfi_above = member_with(2, 40);
+      mfi_below = member_with(2, 45);
+      plan_lag[mfi_above] = least_lag(2) + 131;
+      plan_lag[mfi_below] = least_lag(2) + 131;
+      stale = member_with(2, 35);
+      plan_lag[stale] = least_lag(2) + 32 * 104 + 30;
       spread_lags(3, 0, 150);
       spread_lags(4, 0, 20);
       lost = member_with(4, 17);
       plan_lag[lost] = 30;
       spread_lags(5, 0, 120);
-      renamed = member_with(5, 55);
+      renamed = member_with(5, 52);
       group_first[4] = 1'b1;
       group_first[5] = 1'b1;
 
@@ -110,12 +137,25 @@
       #2000;
       seed_members($realtime, 2 + groups_used());
       framer.sent_sequence[mismatched] = 45;
+      framer.sent_mfi_offset[mfi_above] = 1;
+      framer.sent_mfi_offset[mfi_below] = -1;
       missed = member_with(3, 40);
       framer.wrong_alignment[missed] = framer.next_multiframe(missed, plan_round[missed], 4);
+      framer.wrong_alignment[later] = framer.next_multiframe(later, plan_round[later], 4) - 32;
+      later_aligned = framer.round_time(later, plan_round[later] + 3328 + 10 * 104 + 78);
+      stale_aligned = plan_aligned[stale];
+      group_settled[2] = 0.0;
+      for (int s = 0; s < 56; s++)
+        if (s != 35 && plan_aligned[member_with(2, s)] + SETTLE_NS > group_settled[2])
+          group_settled[2] = plan_aligned[member_with(2, s)] + SETTLE_NS;
       arm_mapper();
       mapper.masked[2][30] = 1'b1;
       mapper.masked[2][25] = 1'b1;
       mapper.masked[2][10] = 1'b1;
+      mapper.masked[2][40] = 1'b1;
+      mapper.masked[2][45] = 1'b1;
+      mapper.masked[2][35] = 1'b1;
+      mapper.masked[6][2] = 1'b1;
       write_config(32'h0000_0020);
       check(irq === 1'b0, "irq high after configuration");
 
@@ -128,12 +168,12 @@
           trst_in_traffic(64'h29);
         end
 
-        // R6: far end sends SQ 63 for sequence 55 of the last group
+        // R6: far end sends SQ 63 for sequence 52 of group 5
         begin
           wait_until(group_settled[5]);
           wait_rows(64'h20, 5, $realtime + 1_000_000.0, "group 5 before the SQ change");
           framer.sent_sequence[renamed] = 63;
-          mapper.masked[5][55] = 1'b1;
+          mapper.masked[5][52] = 1'b1;
           renamed_seen = framer.round_time(renamed, plan_round[renamed] + 3328 + 10 * 104 + 78);
           mapper.jumps_until[5] = renamed_seen + SETTLE_NS;
           note($sformatf("member %0d now sends SQ 63, read again at %0.1f us", renamed, renamed_seen / 1000.0));
@@ -178,12 +218,50 @@
                 $sformatf("member %0d with SQ 45 sent for 10: MEMBER_STATUS 0x%08h, expected aligned, SQM, received SQ 45",
                           mismatched, status));
           for (int s = 0; s < 56; s++)
-            if (s != 30 && s != 25 && s != 10)
+            if (s != 30 && s != 25 && s != 10 && s != 35 && s != 40 && s != 45)
               check_member(member_with(2, s), 1'b1, 1'b0, 1'b0, 1'b0, "early member of the group with a late one");
+          ring.ops::read(MEMBER_STATUS + mfi_above, status);
+          check(status[31:28] == 4'b1001,
+                $sformatf("member %0d, 131 bytes behind with its MFI one above: MEMBER_STATUS 0x%08h, expected aligned and OOR",
+                          mfi_above, status));
+          ring.ops::read(MEMBER_STATUS + mfi_below, status);
+          check(status[31:28] == 4'b1001,
+                $sformatf("member %0d, 131 bytes behind with its MFI one below: MEMBER_STATUS 0x%08h, expected aligned and OOR",
+                          mfi_below, status));
           check_irq_status(7'h30, 7'h30, "OOR and SQM in IRQ_STATUS");
           check(irq === 1'b1, "irq low with OOR set and unmasked");
           check_group_status(2);
           wait_rows(64'h04, 10, $realtime + 1_000_000.0, "group 2 beside its late member");
+        end
+
+        // A path 16 ms and 30 bytes longer: the MFI is one behind outside the 30 bytes after each
+        // update, so the member is OOR, and its alignment neither restarts nor moves group 2
+        begin
+          wait_until(stale_aligned + SETTLE_NS);
+          check_member(stale, 1'b1, 1'b0, 1'b0, 1'b1, "member 16 ms and 30 bytes behind its group");
+          check_group_status(2);
+        end
+
+        // Group 6: member 335 aligns 16 ms after the others and is less delayed, so the bound stays
+        // with member 323, and no row is read before member 323 has written it
+        begin
+          wait_until(group_settled[6]);
+          check_group_status(6);
+          wait_until(later_aligned - 20_000.0);
+          mapper.jumps_until[6] = later_aligned + SETTLE_NS;
+          while ($realtime < later_aligned + SETTLE_NS) begin
+            ring.ops::read(GROUP_STATUS + 6, status);
+            if (status[31] && status[24:16] != expected_bound(6)) begin
+              fail($sformatf("group 6 GROUP_STATUS 0x%08h %0.0f us after member %0d aligned: bound %0d, expected %0d",
+                             status, ($realtime - later_aligned) / 1000.0, later, status[24:16], expected_bound(6)));
+              break;
+            end
+            #20_000;
+          end
+          mapper.masked[6][2] = 1'b0;
+          wait_rows(64'h40, 5, $realtime + 500_000.0, "group 6 with its least-delayed member writing");
+          check_member(later, 1'b1, 1'b0, 1'b0, 1'b0, "member aligned 16 ms after its group");
+          check_group_status(6);
         end
 
         // One wrong alignment signal in a member's second 16 ms multiframe is no loss of multiframe
@@ -637,9 +715,8 @@
       return inner_member_from(group, 0);
     endfunction
 
-    // Running, and the bound member the writing member with the largest delay, ties to the later byte on the bus
-    static task automatic check_group_status(input int group);
-      logic [31:0] status;
+    // The writing member with the largest delay, ties to the later byte on the bus
+    static function automatic int expected_bound(input int group);
       int bound;
       bound = -1;
       for (int m = 0; m < MEMBERS_MAX; m++)
@@ -647,6 +724,14 @@
           if (bound < 0 || plan_lag[m] > plan_lag[bound] ||
               (plan_lag[m] == plan_lag[bound] && framer.column_of(m, 0) > framer.column_of(bound, 0)))
             bound = m;
+      return bound;
+    endfunction
+
+    // Running, with the expected bound member
+    static task automatic check_group_status(input int group);
+      logic [31:0] status;
+      int bound;
+      bound = expected_bound(group);
       ring.ops::read(GROUP_STATUS + group, status);
       check(status[31] == 1'b1 && status[24:16] == bound,
             $sformatf("group %0d GROUP_STATUS 0x%08h: running %b, bound member %0d, expected running with bound %0d",

@@ -30,7 +30,7 @@ Bench
      - STM-4 bus in VC-12 or VT1.5 mode: overhead, TU pointer bytes, floating
        low-order VCs with V5, J2, N2 and K4, ing_v1, ing_v5, ing_spe and odd
        parity; per-member lag, positive and negative justification, stream
-       slips, a wrong SQ, one wrong alignment bit, wrong parity, a misplaced V1
+       slips, a wrong SQ or MFI, one wrong alignment bit, wrong parity, a misplaced V1
        and a restart of the bus frame; the last payload byte sent by each member
    * - content
      - model/ddc_reference.v (package)
@@ -40,12 +40,14 @@ Bench
      - tb/ddc_mapper.sv
      - takes every valid word, checks parity on every word, tag, block
        boundaries and row order against the model, drives egr_ready and
-       counts the words sent after it falls
+       counts the words sent after it falls; a restart may skip rows but
+       never send a row again or go back
    * - ring master
      - tb/ddc_ring_master.sv
      - 64-bit frames with hop count 0 (the chip is alone on the ring), frames
        queued back to back at the 32-cycle minimum gap, every returned frame
-       checked for header, status and turnaround
+       checked for header, status and turnaround, and every gap between
+       returned frames for the same 32-cycle minimum
    * - TAP driver
      - tb/ddc_tap_driver.sv
      - TCK at 50 ns while a scan runs, tms and tdi on the falling edge, tdo
@@ -117,31 +119,44 @@ Runs
        justifies, positive and negative in turn, and two frames are measured.
        At the end rst_n is applied alone at its minimum length in this traffic.
      - R1, the full-load activity for power, VC-12 justifications, rst_n alone
-       in traffic
+       in traffic, GROUP_STATUS after it
      - ``FIGURE throughput_pct`` is 100 (payload bytes of the measured frames
        delivered in order over bytes offered); IRQ_STATUS, PARITY_COUNT zero;
        every group running with the right bound member; least- and
        most-delayed and justified members aligned with the right SQ and MFI;
        pins as the reset table says during rst_n, the first ring frame after it
-       executed, member registers busy only during the context clear
+       executed, member registers busy only during the context clear, and
+       GROUP_STATUS 0 in all 32 groups after it
    * - vt15
-     - 336 VT1.5 members in six groups of 56. Group 0 spreads 0.85 ms and
+     - 336 VT1.5 members in six groups of 56, 56, 56, 56, 56 and 53, and a
+       seventh of 3. Group 0 spreads 0.85 ms and
        crosses its next 16 ms multiframe with MFI going from 31 to 0. Group 1
        has delays from 40 bytes before to 40 bytes after the chip's round
        counter's first 16 ms boundary. Group 2 has one member 1.5 ms late, one
        exactly 187 bytes behind its least-delayed member and one 188 bytes
-       behind, and one whose far end sends SQ 45 from the start. One member of
+       behind, one whose far end sends SQ 45 from the start, two 131 bytes
+       behind whose far ends send an MFI one above and one below their own,
+       and one whose path is 16 ms and 30 bytes longer. One member of
        group 3 has its alignment bit wrong once in its second 16 ms
        multiframe. Group 4's most-delayed member slips two bytes, loses
        multiframe and realigns 16 ms later. Group 5's far end sends SQ 63 for
-       sequence 55, whose region would wrap into group 0. Meanwhile group 3
+       sequence 52, whose region would wrap into group 0. Group 6 has members
+       329 and 323 at one delay and member 335, last of the three on the bus,
+       five bytes less delayed, whose first alignment signal carries a wrong
+       bit, so that it aligns 16 ms after them. Meanwhile group 3
        carries justifications, ready drops, parity errors, an egress reset and
        trst_n, and at the end an ingress reset.
      - R2; later review cases 1 to 5; R5; R6; range edges; SQM at alignment;
-       restart pointer; egress reset, trst_n and ingress reset alone in traffic
+       the MFI range check; the bound member when a less-delayed member
+       aligns later; restart pointer; egress reset, trst_n and ingress reset
+       alone in traffic
      - every judged row bit-exact and in order, group 0 through the boundary;
        the late member and the one 188 bytes behind OOR, the one 187 behind
-       in range and the bound of group 2; SQM and received SQ 45 at alignment;
+       in range and the bound of group 2; the three members with a wrong or
+       16 ms old MFI OOR, and group 2 not restarted by the last of them;
+       group 6's bound member 323 in every GROUP_STATUS read every 20 us
+       until 2 ms after member 335 aligned, and its rows bit-exact with
+       member 335 judged from then on; SQM and received SQ 45 at alignment;
        no LOM after one wrong alignment bit; LOM on the slipped member, its
        group running during LOM and bit-exact with it 2 ms after realignment;
        SQM and received SQ 63 on the renamed member, group 0 untouched, and
@@ -154,18 +169,30 @@ Runs
      - From a random start: all resets together at their minimum lengths,
        rst_n swept over 24 points of a ring handshake, rst_n over 16 points of
        ingress FIFO transfers, the ingress reset over 10 more, with a ring or
-       TAP access in the first cycle after each. Then 252 VC-12 members dealt
+       TAP access in the first cycle after each. Then 248 VC-12 members dealt
        at random into all 32 groups (7 or 8 each, regions end to end), with
        one pointer and one far-end phase and sequence numbers against bus
-       order, every group ready at once; egr_ready low for 3,000 egress cycles
-       so that every transposer row buffer fills; MBIST in that traffic, then
-       the configuration written again.
+       order, every group ready at once. From the first alignment on, the ring reads GROUP_CONFIG of a
+       group of 8 and then enables a spare member with SQ 7 in a group of 7,
+       about 190 times, and with every group running also reads GROUP_STATUS.
+       egr_ready low for 3,000 egress cycles so that every transposer row
+       buffer fills. The bound member of group 29 then justifies
+       negatively, which makes the member before it on the bus the bound,
+       and the first member on the bus of group 30 positively, which makes it
+       the bound. Until both are made group 31, disabled, is enabled over one
+       other group's region at least 60 times. MBIST in that traffic, then the
+       configuration written again.
      - R3, R4, R7, R8; every group carrying traffic; resets from a random
-       state, together and across each crossing
+       state, together and across each crossing; group registers while rows
+       are granted; the bound member after a justification
      - pins as the interface note's reset table says while rst_n is low; the
        first ring frame after each reset executed; IRQ_STATUS clean after every
        sweep point; rows bit-exact with no FIFO overflow in all 32 groups, and
-       the bound member of each the one last on the bus; at most two words
+       the bound member of each the one last on the bus; every GROUP_CONFIG
+       and GROUP_STATUS read in traffic that of its own group, every SQ 7
+       and every overlapping region refused, with IRQ_STATUS bit 6; rows
+       bit-exact through both justifications and the new bound member in
+       GROUP_STATUS within 250 us of each; at most two words
        after the long drop of ready; during MBIST egr_valid low and member
        registers busy; BIST done with no failure, and not before the 81,920
        cycles that March C- needs for the eight banks alone; configuration
@@ -174,13 +201,15 @@ Runs
    * - access
      - TAP and register ring without traffic
      - IDCODE, BYPASS, SAMPLE/PRELOAD, EXTEST; ring protocol, refusals and
-       every group's registers
+       every group's registers; GROUP_STATUS after power-up
      - IDCODE after trst_n, after Test-Logic-Reset and through Pause-DR;
        Capture-IR 0001, also through Pause-IR and with nothing shifted; BYPASS
        captures 0 for its code and unused codes; SAMPLE captures every input
        pin and leaves the pads to the core; EXTEST drives the preloaded and two
-       further patterns on all 27 outputs and captures all 18 inputs; frames
-       with a hop count or a status pass unchanged; every group's
+       further patterns on all 27 outputs and captures all 18 inputs;
+       GROUP_STATUS 0 in groups 0, 5 and so on to 30, 20 us after rst_n;
+       frames with a hop count or a status pass unchanged, also right behind
+       a frame executed here; every group's
        GROUP_CONFIG read back with each base bit and the low six count bits
        both ways, the last time as 32 enabled regions that end at word 8,192; refusal of a group enabled with 0 or 65 members, of a region
        over an enabled one or one word past 8,192, and acceptance over a
@@ -204,12 +233,13 @@ Runs
        count, a status already set, or no operation), each carrying a random
        address in the register map and random data, and one real access after
        them: an odd group disabled or enabled again, which walks every region,
-       or a read of its GROUP_CONFIG.
-     - design review L4
+       or a read of its GROUP_CONFIG. A fourth frame with a hop count follows
+       the real access at once.
+     - design review L4; the gap behind a frame executed here
      - every GROUP_CONFIG, the written and some unwritten MEMBER_CONFIG,
        CONTROL and IRQ_MASK read back as the real writes left them; no
        refusal in IRQ_STATUS; the passing frames come back as the ring master
-       expects
+       expects, at least 32 idle cycles after the frame before
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each
@@ -330,11 +360,72 @@ from the load. The fault bench is outside that budget, and
 multiframe: three of the vt15 checks cannot happen before the second alignment
 signal of their members, and every alignment costs 5.5 ms.
 
+The checks for the six faults of the next section add 1.2 ms of simulated time
+in all: access 1.4 ms, passing_frames 1.3 ms, workload 10.0 ms, zero_lag
+11.7 ms and vt15 24.4 ms, with mbist_exit unchanged. They reuse the aligned
+traffic of zero_lag and vt15, and the cases that need a member aligned 16 ms
+late sit in vt15, which waits for its second alignment signals anyway. With
+``--only design,bench`` on this RTL the six runs took 38.8 s of CPU time at a
+load of about 9, against 32.6 s for the previous revision measured just
+before at a load of about 5; the same bench took 32.5 s at the lower load.
+
 Results on the current RTL
 --------------------------
 
-All four runs pass (signoff output ``build/signoff/rtlfix_bench``). zero_lag
-first failed on the RTL, and the failure was the RTL's. Both faults followed a
+On the RTL of this revision five of the six runs fail, each on one or more of
+six faults found by simulations of the chip from its pins. Only mbist_exit
+passes. Coverage and mutants cannot be judged until every run passes, so the
+figures further down are those of the RTL before these checks were added. The
+first message of each check is given below (``signoff run --only
+design,bench,coverage,mutants``, output ``build/signoff/check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Rule
+     - Run
+     - First message on this RTL
+   * - group registers show their own group while rows are granted
+     - zero_lag
+     - ``GROUP_CONFIG 21 read in traffic: status 01, 0x80071d40, expected
+       0x80081500`` (four of about 200 reads)
+   * - the bound member is the most delayed writing member, also when a
+       less-delayed member aligns later
+     - vt15
+     - ``group 6 GROUP_STATUS 0x814f021f 372 us after member 335 aligned:
+       bound 335, expected 323``, then blocks of group 6 that match no row
+   * - the bound member follows a justification at once
+     - zero_lag
+     - ``group 29 block for row 275: 48 of 56 bytes wrong``, and the same in
+       group 30
+   * - the MFI may differ by one only across a boundary
+     - vt15
+     - ``member 242, 131 bytes behind with its MFI one above: MEMBER_STATUS
+       0x800d2800, expected aligned and OOR``; the member 16 ms and 30 bytes
+       behind is not OOR and restarts group 2
+   * - frames leave at least 32 idle cycles apart
+     - access, passing_frames, zero_lag, vt15
+     - ``ring frame returned 30 idle cycles after the previous one (at least
+       32)``; 21 idle cycles at the least in passing_frames
+   * - GROUP_STATUS of a group that is not running reads 0
+     - workload
+     - ``GROUP_STATUS after rst_n in traffic: register 0x0200 status 01 reads
+       0x00fb0000, expected 0x00000000``, in every group
+
+The register checks depend on a ring access meeting a row grant in one clk
+cycle, about one access in a hundred with all 32 groups running. Over the run
+about 200 GROUP_CONFIG reads, 190 refused member writes, 8 GROUP_STATUS reads
+and 60 refused regions are made in traffic, so a register fault of that kind
+is likely but not certain to be seen. On this RTL the reads caught it four
+times and the refusals never. The GROUP_STATUS check after power-up in access
+sees a stale bound member only when registers start at random values, as in
+gate-level simulation; in RTL simulation they start at zero, so workload's
+check after rst_n in traffic is the one that fails here.
+
+Before these checks all runs passed (signoff output
+``build/signoff/rtlfix_bench``). zero_lag first failed on the RTL, and the
+failure was the RTL's. Both faults followed a
 restart of a group whose members have equal delays:
 
 - Group 2 stopped sending rows. Its GROUP_STATUS read 0x803A00CF, so the read

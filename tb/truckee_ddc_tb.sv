@@ -208,6 +208,9 @@ module truckee_ddc_tb;
   realtime group_settled [GROUPS_MAX];
   int      order [MEMBERS_MAX];
   int      order_count;
+  int      spare_members [$];           // left disabled, for refused member writes
+  int      register_reads;
+  int      refusals_tried;
   string   test_name;
 
   class bench;

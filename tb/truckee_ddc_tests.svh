@@ -302,19 +302,33 @@
     endtask
 
     // ZERO LAG, RESETS AND MEMORY BIST
-    // Resets from a random state and across each crossing, then every member on one pointer and one
-    // far-end phase in all 32 groups with sequence numbers against bus order, then BIST in that traffic.
+    // Resets from a random state and across each crossing, then 248 members on one pointer and one
+    // far-end phase in all 32 groups with sequence numbers against bus order. Group registers are read
+    // and refusals tried while rows are granted, two justifications change a bound member, and BIST
+    // runs in that traffic.
     static task automatic test_zero_lag();
+      realtime first_aligned;
       vt = 1'b0;
       framer.vt = 1'b0;
       random_start_and_sweeps();
       every_group_plan();
       configure();
-      wait_until(max_settled());
+      first_aligned = max_settled();
+      for (int m = 0; m < MEMBERS_MAX; m++)
+        if (plan_group[m] >= 0 && plan_aligned[m] < first_aligned)
+          first_aligned = plan_aligned[m];
+      wait_until(first_aligned);
+      registers_in_traffic(max_settled(), 1'b0);
+      clear_refusals("register accesses while the groups start");
       for (int m = 5; m < 252; m += 10)
-        check_member(m, 1'b1, 1'b0, 1'b0, 1'b0, "member with every pointer equal");
+        if (plan_group[m] >= 0)
+          check_member(m, 1'b1, 1'b0, 1'b0, 1'b0, "member with every pointer equal");
       check_irq_status(7'h02, 7'h00, "ingress FIFO with every K4 in one round");
-      wait_rows(used_groups(), 4, $realtime + 300_000.0, "zero-lag traffic");
+      fork
+        wait_rows(used_groups(), 4, $realtime + 300_000.0, "zero-lag traffic");
+        registers_in_traffic($realtime + 120_000.0, 1'b1);
+      join
+      clear_refusals("register accesses with every group running");
       for (int g = 0; g < GROUPS_CHIP; g++)
         check_group_status(g);
 
@@ -322,11 +336,13 @@
       mapper.drop_ready(3.0, 3000, 3.0);
       wait_rows(used_groups(), 3, $realtime + 300_000.0, "zero-lag traffic after a long stop of egr_ready");
       check_irq_status(7'h7F, 7'h00, "after the zero-lag traffic");
+      bound_after_justification();
       mbist_in_traffic();
     endtask
 
-    // Every group in use: 252 VC-12 members dealt at random into 32 groups of 7 or 8, whose regions
-    // follow one another, each group's sequence numbers against its members' bus order
+    // Every group in use: 248 VC-12 members dealt at random into 32 groups of 7 or 8, whose regions
+    // follow one another, each group's sequence numbers against its members' bus order. Four members
+    // are left over.
     static task automatic every_group_plan();
       int shuffled [252];
       int members [GROUPS_CHIP][$];
@@ -340,7 +356,10 @@
         shuffled[i] = shuffled[j];
         shuffled[j] = swap;
       end
-      for (int i = 0; i < 252; i++)
+      spare_members.delete();
+      for (int i = 248; i < 252; i++)
+        spare_members.push_back(shuffled[i]);
+      for (int i = 0; i < 248; i++)
         members[i % GROUPS_CHIP].push_back(shuffled[i]);
       base = 0;
       for (int g = 0; g < GROUPS_CHIP; g++) begin
@@ -360,6 +379,153 @@
           plan_lag[members[g][i]] = 0;
         end
       end
+    endtask
+
+    // GROUP REGISTERS WHILE ROWS ARE GRANTED
+    // A GROUP_CONFIG read of a group of eight leaves that group selected. The member write that
+    // follows gives a spare member the SQ 7 in a group of seven, which must be refused by that
+    // group's n. With statuses set, a GROUP_STATUS read of a random group follows.
+    static task automatic registers_in_traffic(input realtime stop, input bit statuses);
+      int larger [$];
+      int smaller [$];
+      int read_group, member_group, spare, group, reads, writes;
+      logic [1:0] status;
+      logic [31:0] data;
+      for (int g = 0; g < GROUPS_CHIP; g++)
+        if (group_n[g] == 8)
+          larger.push_back(g);
+        else if (group_n[g] == 7)
+          smaller.push_back(g);
+      reads = 0;
+      writes = 0;
+      while ($realtime < stop) begin
+        read_group = larger[plan_range(0, larger.size() - 1)];
+        ring.ops::access(OP_READ, GROUP_CONFIG + read_group, 32'd0, status, data);
+        check(status == DONE && data == group_word(read_group),
+              $sformatf("GROUP_CONFIG %0d read in traffic: status %b, 0x%08h, expected 0x%08h",
+                        read_group, status, data, group_word(read_group)));
+        reads++;
+
+        member_group = smaller[plan_range(0, smaller.size() - 1)];
+        spare = spare_members[plan_range(0, spare_members.size() - 1)];
+        ring.ops::access(OP_WRITE, MEMBER_CONFIG + spare, {1'b1, 17'd0, member_group[5:0], 2'd0, 6'd7}, status, data);
+        if (status != BUSY) begin
+          writes++;
+          if (status != REFUSED) begin
+            fail($sformatf("member %0d enabled with SQ 7 in group %0d of 7 members, after a read of group %0d: status %b, expected refused",
+                           spare, member_group, read_group, status));
+            if (status == DONE)
+              ring.ops::write(MEMBER_CONFIG + spare, {1'b0, 17'd0, member_group[5:0], 2'd0, 6'd7});
+          end
+        end
+
+        if (statuses) begin
+          group = plan_range(0, GROUPS_CHIP - 1);
+          ring.ops::access(OP_READ, GROUP_STATUS + group, 32'd0, status, data);
+          check(status == DONE && data[31] && data[24:16] == expected_bound(group),
+                $sformatf("GROUP_STATUS %0d read in traffic: status %b, 0x%08h, expected running with bound %0d",
+                          group, status, data, expected_bound(group)));
+          reads++;
+        end
+      end
+      register_reads += reads;
+      refusals_tried += writes;
+    endtask
+
+    // Refusals are flagged in IRQ_STATUS bit 6, which is then cleared
+    static task automatic clear_refusals(input string what);
+      note($sformatf("%s: %0d group register reads, %0d refusals tried", what, register_reads, refusals_tried));
+      check_irq_status(7'h40, 7'h40, what);
+      ring.ops::write(IRQ_STATUS, 32'h40);
+      register_reads = 0;
+      refusals_tried = 0;
+    endtask
+
+    // A disabled group enabled with a region inside one other group's must be refused while the
+    // other groups carry traffic
+    static task automatic overlap_in_traffic(input int trial);
+      int target;
+      logic [1:0] status;
+      logic [31:0] data;
+      target = plan_range(0, GROUPS_CHIP - 2);
+      if (target >= trial)
+        target++;
+      ring.ops::access(OP_WRITE, GROUP_CONFIG + trial, region_word(1'b1, 1, group_base[target] + 1), status, data);
+      refusals_tried++;
+      if (status != REFUSED) begin
+        fail($sformatf("group %0d enabled inside the region of enabled group %0d in traffic: status %b, expected refused",
+                       trial, target, status));
+        if (status == DONE) begin
+          ring.ops::write(GROUP_CONFIG + trial, region_word(1'b0, 1, group_base[target] + 1));
+          ring.ops::write(GROUP_CONFIG + trial, {1'b0, group_word(trial)[30:0]});
+        end
+      end
+    endtask
+
+    // BOUND MEMBER AFTER A JUSTIFICATION
+    // In group 29 the bound member, last on the bus, justifies negatively, so that the member before
+    // it on the bus becomes the bound. In group 30 the member first on the bus justifies positively and
+    // becomes the bound. Rows are judged throughout, and GROUP_STATUS must show the new bound within
+    // 250 us. Until both are made, group 31 is disabled and enabled over other groups' regions.
+    static task automatic bound_after_justification();
+      int lowered, raised, groups [2], members [2], expected, trial, attempts;
+      logic [63:0] watched;
+      logic [31:0] status;
+      realtime made [2];
+      bit seen [2];
+      bit judged [2];
+      groups = '{29, 30};
+      lowered = expected_bound(groups[0]);
+      raised = -1;
+      for (int m = 0; m < MEMBERS_MAX; m++)
+        if (plan_group[m] == groups[1] && (raised < 0 || framer.column_of(m, 0) < framer.column_of(raised, 0)))
+          raised = m;
+      members = '{lowered, raised};
+      watched = 64'd0;
+      foreach (groups[i]) begin
+        watched[groups[i]] = 1'b1;
+        mapper.jumps_until[groups[i]] = $realtime + 600_000.0 + SETTLE_NS;
+      end
+      note($sformatf("member %0d of group %0d justifies negatively, member %0d of group %0d positively",
+                     lowered, groups[0], raised, groups[1]));
+      framer.justify(lowered, 1'b0);
+      framer.justify(raised, 1'b1);
+
+      // Refusals go on at least 60 times and until both bounds are judged; GROUP_STATUS is read
+      // between them from each justification on
+      trial = 31;
+      ring.ops::write(GROUP_CONFIG + trial, {1'b0, group_word(trial)[30:0]});
+      made = '{0.0, 0.0};
+      seen = '{1'b0, 1'b0};
+      judged = '{1'b0, 1'b0};
+      attempts = 0;
+      while (attempts < 60 || !(judged[0] && judged[1])) begin
+        overlap_in_traffic(trial);
+        attempts++;
+        foreach (members[i]) begin
+          if (made[i] == 0.0 && framer.justifications_done[members[i]] > 0) begin
+            made[i] = $realtime;
+            plan_lag[members[i]] = (i == 0) ? -1 : 1;
+          end
+          if (made[i] > 0.0 && !judged[i]) begin
+            ring.ops::read(GROUP_STATUS + groups[i], status);
+            seen[i] = status[31] && status[24:16] == expected_bound(groups[i]);
+            judged[i] = seen[i] || $realtime > made[i] + 250_000.0;
+          end
+        end
+        if ($realtime > mapper.jumps_until[groups[0]] - SETTLE_NS)
+          break;
+      end
+      check(made[0] > 0.0 && made[1] > 0.0, "justifications not made within 600 us");
+      clear_refusals("overlapping regions while the justifications wait");
+      foreach (groups[i]) begin
+        expected = expected_bound(groups[i]);
+        check(seen[i], $sformatf("group %0d: bound member %0d not shown within 250 us of member %0d's justification",
+                                 groups[i], expected, members[i]));
+      end
+      wait_rows(watched, 5, $realtime + 300_000.0, "after justifications that change the bound member");
+      foreach (groups[i])
+        check_group_status(groups[i]);
     endtask
 
     static task automatic random_start_and_sweeps();

@@ -64,10 +64,11 @@
     // VT1.5
     // Six groups of 56: R2 crossing of the 16 ms boundary with an MFI wrap (group 0), delays that
     // straddle the chip's counter (group 1), a late member (group 2), a plain group (group 3),
-    // loss of multiframe on the bound member (group 4) and a changed received SQ (group 5).
+    // loss of multiframe on the bound member (group 4), a changed received SQ (group 5) and a less-delayed
+    // member that aligns 16 ms late (group 6).
     static task automatic test_vt15();
-      int late, lost, renamed, early, latest, spanning, past, mismatched, missed;
-      realtime renamed_seen, lost_realigned;
+      int late, lost, renamed, early, latest, spanning, past, mismatched, missed, mfi_above, mfi_below, stale, later;
+      realtime renamed_seen, lost_realigned, stale_aligned, later_aligned;
       logic [31:0] status;
       vt = 1'b1;
       framer.vt = 1'b1;
@@ -86,6 +87,23 @@
         plan_group[m] = m % 6;
         plan_sequence[m] = m / 6;
       end
+
+      // Group 6 takes the last three members of group 5: 329 and 323 at one delay, and 335, last of
+      // them on the bus, five bytes less delayed and aligned 16 ms after them
+      group_n[5] = 53;
+      group_n[6] = 3;
+      group_base[6] = 1344 * 5 + 53 * 24;
+      group_mfi[6] = 9;
+      plan_group[329] = 6;
+      plan_sequence[329] = 0;
+      plan_group[323] = 6;
+      plan_sequence[323] = 1;
+      plan_group[335] = 6;
+      plan_sequence[335] = 2;
+      later = 335;
+      plan_lag[329] = 20;
+      plan_lag[323] = 20;
+      plan_lag[later] = 15;
       spread_lags(0, 0, 177);
       group_round[1] = 3328 - 40;
       spread_lags(1, 0, 80);
@@ -97,12 +115,21 @@
       past = member_with(2, 25);
       plan_lag[past] = least_lag(2) + range_bytes(vt) + 1;
       mismatched = member_with(2, 10);
+
+      // The MFI check: sequences 40 and 45 send an MFI one above and one below their own, 131 bytes
+      // behind the least-delayed member, and the path of sequence 35 is 16 ms and 30 bytes longer
+      mfi_above = member_with(2, 40);
+      mfi_below = member_with(2, 45);
+      plan_lag[mfi_above] = least_lag(2) + 131;
+      plan_lag[mfi_below] = least_lag(2) + 131;
+      stale = member_with(2, 35);
+      plan_lag[stale] = least_lag(2) + 32 * 104 + 30;
       spread_lags(3, 0, 150);
       spread_lags(4, 0, 20);
       lost = member_with(4, 17);
       plan_lag[lost] = 30;
       spread_lags(5, 0, 120);
-      renamed = member_with(5, 55);
+      renamed = member_with(5, 52);
       group_first[4] = 1'b1;
       group_first[5] = 1'b1;
 
@@ -110,12 +137,25 @@
       #2000;
       seed_members($realtime, 2 + groups_used());
       framer.sent_sequence[mismatched] = 45;
+      framer.sent_mfi_offset[mfi_above] = 1;
+      framer.sent_mfi_offset[mfi_below] = -1;
       missed = member_with(3, 40);
       framer.wrong_alignment[missed] = framer.next_multiframe(missed, plan_round[missed], 4);
+      framer.wrong_alignment[later] = framer.next_multiframe(later, plan_round[later], 4) - 32;
+      later_aligned = framer.round_time(later, plan_round[later] + 3328 + 10 * 104 + 78);
+      stale_aligned = plan_aligned[stale];
+      group_settled[2] = 0.0;
+      for (int s = 0; s < 56; s++)
+        if (s != 35 && plan_aligned[member_with(2, s)] + SETTLE_NS > group_settled[2])
+          group_settled[2] = plan_aligned[member_with(2, s)] + SETTLE_NS;
       arm_mapper();
       mapper.masked[2][30] = 1'b1;
       mapper.masked[2][25] = 1'b1;
       mapper.masked[2][10] = 1'b1;
+      mapper.masked[2][40] = 1'b1;
+      mapper.masked[2][45] = 1'b1;
+      mapper.masked[2][35] = 1'b1;
+      mapper.masked[6][2] = 1'b1;
       write_config(32'h0000_0020);
       check(irq === 1'b0, "irq high after configuration");
 
@@ -128,12 +168,12 @@
           trst_in_traffic(64'h29);
         end
 
-        // R6: far end sends SQ 63 for sequence 55 of the last group
+        // R6: far end sends SQ 63 for sequence 52 of group 5
         begin
           wait_until(group_settled[5]);
           wait_rows(64'h20, 5, $realtime + 1_000_000.0, "group 5 before the SQ change");
           framer.sent_sequence[renamed] = 63;
-          mapper.masked[5][55] = 1'b1;
+          mapper.masked[5][52] = 1'b1;
           renamed_seen = framer.round_time(renamed, plan_round[renamed] + 3328 + 10 * 104 + 78);
           mapper.jumps_until[5] = renamed_seen + SETTLE_NS;
           note($sformatf("member %0d now sends SQ 63, read again at %0.1f us", renamed, renamed_seen / 1000.0));
@@ -178,12 +218,50 @@
                 $sformatf("member %0d with SQ 45 sent for 10: MEMBER_STATUS 0x%08h, expected aligned, SQM, received SQ 45",
                           mismatched, status));
           for (int s = 0; s < 56; s++)
-            if (s != 30 && s != 25 && s != 10)
+            if (s != 30 && s != 25 && s != 10 && s != 35 && s != 40 && s != 45)
               check_member(member_with(2, s), 1'b1, 1'b0, 1'b0, 1'b0, "early member of the group with a late one");
+          ring.ops::read(MEMBER_STATUS + mfi_above, status);
+          check(status[31:28] == 4'b1001,
+                $sformatf("member %0d, 131 bytes behind with its MFI one above: MEMBER_STATUS 0x%08h, expected aligned and OOR",
+                          mfi_above, status));
+          ring.ops::read(MEMBER_STATUS + mfi_below, status);
+          check(status[31:28] == 4'b1001,
+                $sformatf("member %0d, 131 bytes behind with its MFI one below: MEMBER_STATUS 0x%08h, expected aligned and OOR",
+                          mfi_below, status));
           check_irq_status(7'h30, 7'h30, "OOR and SQM in IRQ_STATUS");
           check(irq === 1'b1, "irq low with OOR set and unmasked");
           check_group_status(2);
           wait_rows(64'h04, 10, $realtime + 1_000_000.0, "group 2 beside its late member");
+        end
+
+        // A path 16 ms and 30 bytes longer: the MFI is one behind outside the 30 bytes after each
+        // update, so the member is OOR, and its alignment neither restarts nor moves group 2
+        begin
+          wait_until(stale_aligned + SETTLE_NS);
+          check_member(stale, 1'b1, 1'b0, 1'b0, 1'b1, "member 16 ms and 30 bytes behind its group");
+          check_group_status(2);
+        end
+
+        // Group 6: member 335 aligns 16 ms after the others and is less delayed, so the bound stays
+        // with member 323, and no row is read before member 323 has written it
+        begin
+          wait_until(group_settled[6]);
+          check_group_status(6);
+          wait_until(later_aligned - 20_000.0);
+          mapper.jumps_until[6] = later_aligned + SETTLE_NS;
+          while ($realtime < later_aligned + SETTLE_NS) begin
+            ring.ops::read(GROUP_STATUS + 6, status);
+            if (status[31] && status[24:16] != expected_bound(6)) begin
+              fail($sformatf("group 6 GROUP_STATUS 0x%08h %0.0f us after member %0d aligned: bound %0d, expected %0d",
+                             status, ($realtime - later_aligned) / 1000.0, later, status[24:16], expected_bound(6)));
+              break;
+            end
+            #20_000;
+          end
+          mapper.masked[6][2] = 1'b0;
+          wait_rows(64'h40, 5, $realtime + 500_000.0, "group 6 with its least-delayed member writing");
+          check_member(later, 1'b1, 1'b0, 1'b0, 1'b0, "member aligned 16 ms after its group");
+          check_group_status(6);
         end
 
         // One wrong alignment signal in a member's second 16 ms multiframe is no loss of multiframe
@@ -224,19 +302,33 @@
     endtask
 
     // ZERO LAG, RESETS AND MEMORY BIST
-    // Resets from a random state and across each crossing, then every member on one pointer and one
-    // far-end phase in all 32 groups with sequence numbers against bus order, then BIST in that traffic.
+    // Resets from a random state and across each crossing, then 248 members on one pointer and one
+    // far-end phase in all 32 groups with sequence numbers against bus order. Group registers are read
+    // and refusals tried while rows are granted, two justifications change a bound member, and BIST
+    // runs in that traffic.
     static task automatic test_zero_lag();
+      realtime first_aligned;
       vt = 1'b0;
       framer.vt = 1'b0;
       random_start_and_sweeps();
       every_group_plan();
       configure();
-      wait_until(max_settled());
+      first_aligned = max_settled();
+      for (int m = 0; m < MEMBERS_MAX; m++)
+        if (plan_group[m] >= 0 && plan_aligned[m] < first_aligned)
+          first_aligned = plan_aligned[m];
+      wait_until(first_aligned);
+      registers_in_traffic(max_settled(), 1'b0);
+      clear_refusals("register accesses while the groups start");
       for (int m = 5; m < 252; m += 10)
-        check_member(m, 1'b1, 1'b0, 1'b0, 1'b0, "member with every pointer equal");
+        if (plan_group[m] >= 0)
+          check_member(m, 1'b1, 1'b0, 1'b0, 1'b0, "member with every pointer equal");
       check_irq_status(7'h02, 7'h00, "ingress FIFO with every K4 in one round");
-      wait_rows(used_groups(), 4, $realtime + 300_000.0, "zero-lag traffic");
+      fork
+        wait_rows(used_groups(), 4, $realtime + 300_000.0, "zero-lag traffic");
+        registers_in_traffic($realtime + 120_000.0, 1'b1);
+      join
+      clear_refusals("register accesses with every group running");
       for (int g = 0; g < GROUPS_CHIP; g++)
         check_group_status(g);
 
@@ -244,11 +336,13 @@
       mapper.drop_ready(3.0, 3000, 3.0);
       wait_rows(used_groups(), 3, $realtime + 300_000.0, "zero-lag traffic after a long stop of egr_ready");
       check_irq_status(7'h7F, 7'h00, "after the zero-lag traffic");
+      bound_after_justification();
       mbist_in_traffic();
     endtask
 
-    // Every group in use: 252 VC-12 members dealt at random into 32 groups of 7 or 8, whose regions
-    // follow one another, each group's sequence numbers against its members' bus order
+    // Every group in use: 248 VC-12 members dealt at random into 32 groups of 7 or 8, whose regions
+    // follow one another, each group's sequence numbers against its members' bus order. Four members
+    // are left over.
     static task automatic every_group_plan();
       int shuffled [252];
       int members [GROUPS_CHIP][$];
@@ -262,7 +356,10 @@
         shuffled[i] = shuffled[j];
         shuffled[j] = swap;
       end
-      for (int i = 0; i < 252; i++)
+      spare_members.delete();
+      for (int i = 248; i < 252; i++)
+        spare_members.push_back(shuffled[i]);
+      for (int i = 0; i < 248; i++)
         members[i % GROUPS_CHIP].push_back(shuffled[i]);
       base = 0;
       for (int g = 0; g < GROUPS_CHIP; g++) begin
@@ -282,6 +379,153 @@
           plan_lag[members[g][i]] = 0;
         end
       end
+    endtask
+
+    // GROUP REGISTERS WHILE ROWS ARE GRANTED
+    // A GROUP_CONFIG read of a group of eight leaves that group selected. The member write that
+    // follows gives a spare member the SQ 7 in a group of seven, which must be refused by that
+    // group's n. With statuses set, a GROUP_STATUS read of a random group follows.
+    static task automatic registers_in_traffic(input realtime stop, input bit statuses);
+      int larger [$];
+      int smaller [$];
+      int read_group, member_group, spare, group, reads, writes;
+      logic [1:0] status;
+      logic [31:0] data;
+      for (int g = 0; g < GROUPS_CHIP; g++)
+        if (group_n[g] == 8)
+          larger.push_back(g);
+        else if (group_n[g] == 7)
+          smaller.push_back(g);
+      reads = 0;
+      writes = 0;
+      while ($realtime < stop) begin
+        read_group = larger[plan_range(0, larger.size() - 1)];
+        ring.ops::access(OP_READ, GROUP_CONFIG + read_group, 32'd0, status, data);
+        check(status == DONE && data == group_word(read_group),
+              $sformatf("GROUP_CONFIG %0d read in traffic: status %b, 0x%08h, expected 0x%08h",
+                        read_group, status, data, group_word(read_group)));
+        reads++;
+
+        member_group = smaller[plan_range(0, smaller.size() - 1)];
+        spare = spare_members[plan_range(0, spare_members.size() - 1)];
+        ring.ops::access(OP_WRITE, MEMBER_CONFIG + spare, {1'b1, 17'd0, member_group[5:0], 2'd0, 6'd7}, status, data);
+        if (status != BUSY) begin
+          writes++;
+          if (status != REFUSED) begin
+            fail($sformatf("member %0d enabled with SQ 7 in group %0d of 7 members, after a read of group %0d: status %b, expected refused",
+                           spare, member_group, read_group, status));
+            if (status == DONE)
+              ring.ops::write(MEMBER_CONFIG + spare, {1'b0, 17'd0, member_group[5:0], 2'd0, 6'd7});
+          end
+        end
+
+        if (statuses) begin
+          group = plan_range(0, GROUPS_CHIP - 1);
+          ring.ops::access(OP_READ, GROUP_STATUS + group, 32'd0, status, data);
+          check(status == DONE && data[31] && data[24:16] == expected_bound(group),
+                $sformatf("GROUP_STATUS %0d read in traffic: status %b, 0x%08h, expected running with bound %0d",
+                          group, status, data, expected_bound(group)));
+          reads++;
+        end
+      end
+      register_reads += reads;
+      refusals_tried += writes;
+    endtask
+
+    // Refusals are flagged in IRQ_STATUS bit 6, which is then cleared
+    static task automatic clear_refusals(input string what);
+      note($sformatf("%s: %0d group register reads, %0d refusals tried", what, register_reads, refusals_tried));
+      check_irq_status(7'h40, 7'h40, what);
+      ring.ops::write(IRQ_STATUS, 32'h40);
+      register_reads = 0;
+      refusals_tried = 0;
+    endtask
+
+    // A disabled group enabled with a region inside one other group's must be refused while the
+    // other groups carry traffic
+    static task automatic overlap_in_traffic(input int trial);
+      int target;
+      logic [1:0] status;
+      logic [31:0] data;
+      target = plan_range(0, GROUPS_CHIP - 2);
+      if (target >= trial)
+        target++;
+      ring.ops::access(OP_WRITE, GROUP_CONFIG + trial, region_word(1'b1, 1, group_base[target] + 1), status, data);
+      refusals_tried++;
+      if (status != REFUSED) begin
+        fail($sformatf("group %0d enabled inside the region of enabled group %0d in traffic: status %b, expected refused",
+                       trial, target, status));
+        if (status == DONE) begin
+          ring.ops::write(GROUP_CONFIG + trial, region_word(1'b0, 1, group_base[target] + 1));
+          ring.ops::write(GROUP_CONFIG + trial, {1'b0, group_word(trial)[30:0]});
+        end
+      end
+    endtask
+
+    // BOUND MEMBER AFTER A JUSTIFICATION
+    // In group 29 the bound member, last on the bus, justifies negatively, so that the member before
+    // it on the bus becomes the bound. In group 30 the member first on the bus justifies positively and
+    // becomes the bound. Rows are judged throughout, and GROUP_STATUS must show the new bound within
+    // 250 us. Until both are made, group 31 is disabled and enabled over other groups' regions.
+    static task automatic bound_after_justification();
+      int lowered, raised, groups [2], members [2], expected, trial, attempts;
+      logic [63:0] watched;
+      logic [31:0] status;
+      realtime made [2];
+      bit seen [2];
+      bit judged [2];
+      groups = '{29, 30};
+      lowered = expected_bound(groups[0]);
+      raised = -1;
+      for (int m = 0; m < MEMBERS_MAX; m++)
+        if (plan_group[m] == groups[1] && (raised < 0 || framer.column_of(m, 0) < framer.column_of(raised, 0)))
+          raised = m;
+      members = '{lowered, raised};
+      watched = 64'd0;
+      foreach (groups[i]) begin
+        watched[groups[i]] = 1'b1;
+        mapper.jumps_until[groups[i]] = $realtime + 600_000.0 + SETTLE_NS;
+      end
+      note($sformatf("member %0d of group %0d justifies negatively, member %0d of group %0d positively",
+                     lowered, groups[0], raised, groups[1]));
+      framer.justify(lowered, 1'b0);
+      framer.justify(raised, 1'b1);
+
+      // Refusals go on at least 60 times and until both bounds are judged; GROUP_STATUS is read
+      // between them from each justification on
+      trial = 31;
+      ring.ops::write(GROUP_CONFIG + trial, {1'b0, group_word(trial)[30:0]});
+      made = '{0.0, 0.0};
+      seen = '{1'b0, 1'b0};
+      judged = '{1'b0, 1'b0};
+      attempts = 0;
+      while (attempts < 60 || !(judged[0] && judged[1])) begin
+        overlap_in_traffic(trial);
+        attempts++;
+        foreach (members[i]) begin
+          if (made[i] == 0.0 && framer.justifications_done[members[i]] > 0) begin
+            made[i] = $realtime;
+            plan_lag[members[i]] = (i == 0) ? -1 : 1;
+          end
+          if (made[i] > 0.0 && !judged[i]) begin
+            ring.ops::read(GROUP_STATUS + groups[i], status);
+            seen[i] = status[31] && status[24:16] == expected_bound(groups[i]);
+            judged[i] = seen[i] || $realtime > made[i] + 250_000.0;
+          end
+        end
+        if ($realtime > mapper.jumps_until[groups[0]] - SETTLE_NS)
+          break;
+      end
+      check(made[0] > 0.0 && made[1] > 0.0, "justifications not made within 600 us");
+      clear_refusals("overlapping regions while the justifications wait");
+      foreach (groups[i]) begin
+        expected = expected_bound(groups[i]);
+        check(seen[i], $sformatf("group %0d: bound member %0d not shown within 250 us of member %0d's justification",
+                                 groups[i], expected, members[i]));
+      end
+      wait_rows(watched, 5, $realtime + 300_000.0, "after justifications that change the bound member");
+      foreach (groups[i])
+        check_group_status(groups[i]);
     endtask
 
     static task automatic random_start_and_sweeps();
@@ -637,9 +881,8 @@
       return inner_member_from(group, 0);
     endfunction
 
-    // Running, and the bound member the writing member with the largest delay, ties to the later byte on the bus
-    static task automatic check_group_status(input int group);
-      logic [31:0] status;
+    // The writing member with the largest delay, ties to the later byte on the bus
+    static function automatic int expected_bound(input int group);
       int bound;
       bound = -1;
       for (int m = 0; m < MEMBERS_MAX; m++)
@@ -647,6 +890,14 @@
           if (bound < 0 || plan_lag[m] > plan_lag[bound] ||
               (plan_lag[m] == plan_lag[bound] && framer.column_of(m, 0) > framer.column_of(bound, 0)))
             bound = m;
+      return bound;
+    endfunction
+
+    // Running, with the expected bound member
+    static task automatic check_group_status(input int group);
+      logic [31:0] status;
+      int bound;
+      bound = expected_bound(group);
       ring.ops::read(GROUP_STATUS + group, status);
       check(status[31] == 1'b1 && status[24:16] == bound,
             $sformatf("group %0d GROUP_STATUS 0x%08h: running %b, bound member %0d, expected running with bound %0d",
@@ -677,6 +928,7 @@
       ring.ops::expect_read(CONTROL, 32'h31, 32'd0, "CONTROL after rst_n");
       ring.ops::expect_read(GROUP_CONFIG + 0, 32'hFFFF_FFFF, 32'd0, "GROUP_CONFIG 0 after rst_n");
       check_irq_status(7'h7F, 7'h00, "after rst_n");
+      check_idle_groups("GROUP_STATUS after rst_n in traffic");
       start_mapper_after_reset();
       mapper.forget_groups();
       ring.ops::write(GROUP_CONFIG + plan_group[order[0]], group_word(plan_group[order[0]]));
@@ -713,6 +965,17 @@
     endtask
 
     // GROUP AND MEMBER REGISTERS
+    // A group that is not running reads 0 in GROUP_STATUS
+    static task automatic check_idle_groups(input string what, input int step = 1);
+      logic [15:0] addresses [$];
+      logic [31:0] values [$];
+      for (int g = 0; g < GROUPS_CHIP; g += step) begin
+        addresses.push_back(GROUP_STATUS + g);
+        values.push_back(32'd0);
+      end
+      read_all(addresses, values, what);
+    endtask
+
     // A write expected to be refused: the register keeps its value and IRQ_STATUS bit 6 is set
     static task automatic expect_refused(input logic [15:0] address, input logic [31:0] value, input logic [31:0] kept,
                                          input string what);
@@ -918,6 +1181,8 @@
       vt = 1'b0;
       framer.vt = 1'b0;
       power_up();
+      #20_000;
+      check_idle_groups("GROUP_STATUS 20 us after rst_n", 5);
 
       // IDCODE straight after trst_n, then after Test-Logic-Reset by tms
       check(tdo === 1'b1, "tdo driven in Test-Logic-Reset");
@@ -1017,6 +1282,17 @@
       id = ring.ops::post(2'b11, IRQ_MASK, 32'h2A);
       ring.ops::collect(id, status, data);
       ring.ops::expect_read(IRQ_MASK, 32'h7F, 32'h55, "IRQ_MASK after frames that must not execute");
+
+      // A frame executed here, then one for another device at the minimum gap: the second is
+      // handled sooner, and must still leave 32 idle cycles after the first
+      for (int i = 0; i < 4; i++) begin
+        int second;
+        id = ring.ops::post(i % 2 ? OP_WRITE : OP_READ, i < 2 ? IRQ_MASK : GROUP_CONFIG + 7, i < 2 ? 32'h55 : 32'd0);
+        second = ring.ops::post(OP_READ, ID, 32'd0, 4'd1 + i[3:0]);
+        ring.ops::collect(id, status, data);
+        check(status == DONE, $sformatf("executed frame ahead of a passing one: status %b", status));
+        ring.ops::collect(second, status, data);
+      end
 
       // Group regions
       ring.ops::write(IRQ_MASK, 32'h40);
@@ -1259,6 +1535,10 @@
           ids.push_back(ring.ops::post(OP_WRITE, GROUP_CONFIG + group, group_value[group]));
         end else
           ids.push_back(ring.ops::post(OP_READ, GROUP_CONFIG + group, 32'd0));
+
+        // A frame for another device right behind the real access, which is handled sooner
+        ids.push_back(ring.ops::post(plan_range(1, 2), plan_next(), plan_next(), plan_range(1, 15)));
+        passing++;
         foreach (ids[i]) begin
           ring.ops::collect(ids[i], status, data);
           if (i == 3) begin

@@ -174,6 +174,28 @@ proc clear_of_vias {overlap side} {
   return [expr {$across ? [list $low $y0 $high $y1] : [list $x0 $low $x1 $high]}]
 }
 
+# Fingers of at most 24 um across the strap, 6 um apart. A top-metal shape
+# wider than 30 um each way needs slits (Slt.c), and 6 um clears the wide-line
+# spacing of TopMetal2 (5 um beside a line over 5 um wide and 50 um long).
+proc strap_fingers {rect side} {
+  global strap_dbu
+  lassign $rect x0 y0 x1 y1
+  set across [expr {$side in {south north}}]
+  set low [expr {$across ? $x0 : $y0}]
+  set high [expr {$across ? $x1 : $y1}]
+  set gap [expr {round(6.0 * $strap_dbu)}]
+  set widest [expr {round(24.0 * $strap_dbu)}]
+  set count [expr {max(1, int(ceil(double($high - $low + $gap) / ($widest + $gap))))}]
+  set width [expr {($high - $low - ($count - 1) * $gap) / $count}]
+  set fingers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$low + $index * ($width + $gap)}]
+    set end [expr {$index == $count - 1 ? $high : $start + $width}]
+    lappend fingers [expr {$across ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+  }
+  return $fingers
+}
+
 set made 0
 foreach inst [$strap_block getInsts] {
   set master [[$inst getMaster] getName]
@@ -204,16 +226,20 @@ foreach inst [$strap_block getInsts] {
   }
   set rect [clear_rect [strap_rect $pin $ring $side] $layer $net $side]
   set swire [odb::dbSWire_create [$strap_block findNet $net] ROUTED]
-  odb::dbSBox_create $swire $layer {*}$rect STRIPE
-  if {$net eq "VSS"} {
-    lassign $rect x0 y0 x1 y1
-    lassign $ring rx0 ry0 rx1 ry1
-    set overlap [clear_of_vias \
-      [list [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]] $side]
-    if {$overlap eq ""} {
-      error "pad straps: no room for vias at [$inst getName]"
+  set finger_index 0
+  foreach finger [strap_fingers $rect $side] {
+    odb::dbSBox_create $swire $layer {*}$finger STRIPE
+    if {$net eq "VSS"} {
+      lassign $finger x0 y0 x1 y1
+      lassign $ring rx0 ry0 rx1 ry1
+      set overlap [clear_of_vias \
+        [list [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]] $side]
+      if {$overlap eq ""} {
+        error "pad straps: no room for vias at [$inst getName]"
+      }
+      via_array $swire "pad_strap_via_[$inst getName]_$finger_index" $overlap
     }
-    via_array $swire "pad_strap_via_[$inst getName]" $overlap
+    incr finger_index
   }
   incr made
 }

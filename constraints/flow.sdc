@@ -36,7 +36,17 @@ set_input_delay -clock clk -min 8.0 [get_ports scan_en]
 # For the same reason scan_en has a shift cycle (40 ns) to settle before a
 # capture edge, and its setup to the scan flops' SCE pins is not repaired.
 set_false_path -setup -from [get_ports scan_en]
-# A chain's last flop reaches its egress pad through the scan-out mux only in
-# shift mode, whose tester strobe times it. With the select free, the flow would
-# time an ing_clk chain's end against the egress budget of egr_clk.
-set_false_path -setup -through [get_pins -hierarchical {g_scan_out*u_cell/A1}]
+
+# EGRESS PADS AGAINST THE CAPTURE STROBE
+# In capture mode the tester strobes every egress pad at the next clk edge
+# (capture.sdc), which is the tightest budget of those pads and also covers the
+# chains' last flops through the scan-out muxes. The flow times it beside the
+# egr_clk budget, so that placement and repair close it and not the routed ECO
+# alone. Chains on ing_clk, ring_clk and tck reach those pads only in scan
+# shift, which is signed off in shift mode.
+# A chain's last flop is timed against the strobe alone, since in func the
+# scan-out mux passes it only with the select free.
+set egress_pads [get_ports {egr_data[*] egr_tag[*] egr_par egr_valid}]
+set_output_delay -clock clk -max 0.0 -add_delay $egress_pads
+set_false_path -setup -from [get_clocks {ing_clk ring_clk tck}] -to $egress_pads
+set_false_path -setup -through [get_pins -hierarchical {g_scan_out*u_cell/A1}] -to [get_clocks egr_clk]

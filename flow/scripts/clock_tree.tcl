@@ -241,8 +241,10 @@ proc split_leaf {net} {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } else { lappend sinks $iterm }
   }
   if {$driver eq "" || [llength $sinks] < 2} { return 0 }
+  # Clock inverters that the tree cloned for falling-edge registers sit on the
+  # same leaves, so their inputs count as sinks too.
   foreach iterm $sinks {
-    if {[[$iterm getMTerm] getName] ne "CLK"} { return 0 }
+    if {[[$iterm getMTerm] getName] ne "CLK" && ![is_buffer [$iterm getInst]]} { return 0 }
   }
   set tile [expr {200.0 * $tree_dbu}]
   lassign [$driver getLocation] driver_x driver_y

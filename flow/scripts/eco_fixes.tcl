@@ -21,16 +21,22 @@ proc eco_centre {inst} {
 # run pass5 showed at 0.17 ns or more at slow.
 proc eco_clock_pin_slew {threshold buffer_cell} {
   set block [ord::get_db_block]
+  # Pins of one net are grouped by 200 um tile. One buffer at the centre of
+  # pins far apart leaves each of them at the end of a long wire (tck leaves
+  # reach boundary cells at the pads and TAP registers in the core).
+  set tile [expr {200.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set groups [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $threshold} continue
     set net [get_nets -of_objects $pin]
     if {$net eq ""} continue
-    dict lappend groups [get_full_name $net] $pin
+    lassign [eco_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    dict lappend groups [list [get_full_name $net] [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $pin
   }
   set index 0
-  dict for {net_name pins} $groups {
+  dict for {group pins} $groups {
+    set net_name [lindex $group 0]
     set xs 0
     set ys 0
     foreach pin $pins {

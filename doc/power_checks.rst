@@ -5,7 +5,10 @@ The core supplies VDD and VSS enter through six pad pairs, run around the core
 on the TopMetal2 ring and reach the rows over TopMetal1 straps and Metal1
 followpins, and the SRAMs over Metal5 straps (Floorplan and power grid, Power
 grid). Sign-off computes the power of the final netlist on the testbench's
-workload, solves the static drop of each supply net at that power and writes
+workload run within its full-load window (``[power] from_ns`` and ``to_ns``
+name the figures ``measure_start_ns`` and ``measure_end_ns`` that the run
+prints around its throughput measurement, when every member is aligned and
+writing and the egress takes every word), solves the static drop of each supply net at that power and writes
 the result of each net to ``ir/NET.current.csv`` (every resistor of the net, in
 amperes) and ``ir/NET.voltage.csv`` (every instance supply pin, in volts). It
 judges the drop against ``ir_drop_pct``, 1.6% of the analysed corner's supply,
@@ -165,8 +168,9 @@ Sign-off takes its activity from one testbench run on the final netlist, named
 by ``[power] workload``, optionally within a window (``from_ns``, ``to_ns``).
 The zero_lag run starts the MBIST instruction in traffic, so the BIST activity
 needs no new bench run, only a second power configuration. ``make ir-bist``
-writes it under ``build/checks/ir_bist``. The configuration includes
-signoff/truckee_ddc.toml, names the zero_lag run, the ``bist`` mode and the
+writes it under ``build/checks/ir_bist``. The configuration is a copy of
+signoff/truckee_ddc.toml with its own ``[power]`` table, which names the
+zero_lag run, the ``bist`` mode and the
 window, and runs sign-off's power and ir checks alone into a folder of its
 own. The IR report per rail then runs on that output, and a table sets power
 and drop beside the workload's.

@@ -60,8 +60,10 @@ echo "BIST window on $run: $from_ns to $to_ns ns, $window"
 
 mkdir -p "$folder"
 config=$folder/truckee_ddc_bist.toml
-cat > "$config" <<EOF
-include = "signoff/truckee_ddc.toml"
+# The sign-off configuration less its own [power] table, which names the
+# workload run's full-load window
+awk '/^\[power\]/ { skip = 1; next } /^\[/ { skip = 0 } !skip' signoff/truckee_ddc.toml > "$config"
+cat >> "$config" <<EOF
 
 [power]
 workload = "$run"

@@ -18,6 +18,15 @@ gds = "build/flow/results/ihp-sg13g2/truckee_ddc/$variant/6_final_sealed.gds"
 [decks]
 extra_rules = false
 
+# POWER
+# Power, IR and supply EM are judged in the workload run's full-load window,
+# between the figures that the testbench prints around its throughput
+# measurement, with every member aligned and writing and the egress never
+# stalled.
+[power]
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"

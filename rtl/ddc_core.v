@@ -106,6 +106,7 @@ module ddc_core #(
   wire [8:0]  scan_bound;
   wire        scan_restart;
   wire [10:0] scan_read_pointer;
+  wire [GROUPS-1:0] group_hold;
   wire        mreg_req;
   wire        mreg_write;
   wire [8:0]  mreg_member;
@@ -151,6 +152,7 @@ module ddc_core #(
     .scan_bound(scan_bound),
     .scan_restart(scan_restart),
     .scan_read_pointer(scan_read_pointer),
+    .group_hold(group_hold),
     .mreg_req(mreg_req),
     .mreg_write(mreg_write),
     .mreg_member(mreg_member),
@@ -310,6 +312,7 @@ module ddc_core #(
     .scan_bound(scan_bound),
     .scan_restart(scan_restart),
     .scan_read_pointer(scan_read_pointer),
+    .group_hold(group_hold),
     .wr_done(wr_done),
     .wr_done_group(wr_done_group),
     .wr_done_position(wr_done_position),

@@ -19,6 +19,7 @@ module group_tracker #(
   input  wire [8:0]  scan_bound,
   input  wire        scan_restart,
   input  wire [10:0] scan_read_pointer,
+  input  wire [GROUPS-1:0] group_hold,   // bound search under way
 
   input  wire        wr_done,
   input  wire [5:0]  wr_done_group,
@@ -212,7 +213,7 @@ module group_tracker #(
       wire in_row    = grant_onehot[g] & row_active;
       wire rows_left = in_row ? (|unread_rows[5:1]) : (|unread_rows);
 
-      assign request[g]    = enable & running & written_valid & rows_left & ~config_hit & ~restart_hit;
+      assign request[g]    = enable & running & written_valid & rows_left & ~config_hit & ~restart_hit & ~group_hold[g];
       assign cancel_hit[g] = grant_onehot[g] & (config_hit | restart_hit);
 
       always @(posedge clk or negedge rst_n) begin

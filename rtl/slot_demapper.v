@@ -29,6 +29,7 @@ module slot_demapper #(
   output reg  [8:0]  scan_bound,
   output reg         scan_restart,
   output reg  [10:0] scan_read_pointer,
+  output wire [GROUPS-1:0] group_hold,
   input  wire        mreg_req,
   input  wire        mreg_write,
   input  wire [8:0]  mreg_member,
@@ -333,6 +334,7 @@ module slot_demapper #(
   localparam [2:0] OP_SUPD = 3'd4;
   localparam [2:0] OP_COMMIT = 3'd5;
   localparam [2:0] OP_DIRTY = 3'd6;
+  localparam [2:0] OP_BOUND = 3'd7;
 
   localparam [2:0] SC_P1 = 3'd0;
   localparam [2:0] SC_P2 = 3'd1;
@@ -500,6 +502,8 @@ module slot_demapper #(
     {s5_dm, s5_db} <= delay_step(ctx_dout[E_DM +: 7], ctx_dout[E_DB +: 8], s4_j_valid, s4_j_negative, vc_bytes);
   end
 
+  wire s5_writing = s5_en && s5_st == ST_ALIGNED && s5_w && !s5_sqm;
+
   // DATAPATH S6: STREAM POSITION
   reg        s6_valid;
   reg  [1:0] s6_kind;
@@ -534,7 +538,7 @@ module slot_demapper #(
     s6_psq <= s5_psq;
     s6_st <= s5_st;
     s6_j_valid <= s5_j_valid;
-    s6_writing <= s5_en && s5_st == ST_ALIGNED && s5_w && !s5_sqm;
+    s6_writing <= s5_writing;
     s6_b <= slot_diff(s5_slot, s5_db, vc_bytes);
     s6_mfm <= mf_diff(s5_mf, s5_dm, s5_slot < s5_db);
   end
@@ -805,6 +809,23 @@ module slot_demapper #(
   reg  [7:0] rp_db;
   reg  [10:0] rp_next;
 
+  // BOUND SEARCH STATE
+  reg  [1:0]  search_state;
+  reg  [5:0]  search_group;
+  reg  [7:0]  search_slot;             // slot of the last byte seen
+  reg         search_found;
+  reg  [8:0]  search_member;
+  reg  [6:0]  search_dm;
+  reg  [7:0]  search_db;
+  reg  [6:0]  search_lead_dm;
+  reg  [7:0]  search_lead_db;
+  reg         bound_op_valid;
+  reg         bound_op_again;
+  reg  [5:0]  bound_op_group;
+  reg  [8:0]  bound_op_member;
+  reg  [6:0]  bound_op_lead_dm;
+  reg  [7:0]  bound_op_lead_db;
+
   // ENGINE
   // One operation at a time, so a read-modify-write never meets another
   // write to the same entry. Pending flags are cleared in the cycle the
@@ -842,10 +863,11 @@ module slot_demapper #(
 
   wire v5_queued = v5_count != 4'd0;
   wire pick_v5 = run_ok && (v5_queued || v5_here);
-  wire pick_mreg = !pick_v5 && mr_pending && ctl != CTL_CLEAR;
-  wire pick_fold = !pick_v5 && !pick_mreg && run_ok && fold_valid;
-  wire pick_supd = !pick_v5 && !pick_mreg && !pick_fold && run_ok && uq_count != 4'd0;
-  wire pick_scan = !pick_v5 && !pick_mreg && !pick_fold && !pick_supd && run_ok && sc_state == SC_REQ;
+  wire pick_bound = !pick_v5 && run_ok && bound_op_valid;
+  wire pick_mreg = !pick_v5 && !pick_bound && mr_pending && ctl != CTL_CLEAR;
+  wire pick_fold = !pick_v5 && !pick_bound && !pick_mreg && run_ok && fold_valid;
+  wire pick_supd = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && run_ok && uq_count != 4'd0;
+  wire pick_scan = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && !pick_supd && run_ok && sc_state == SC_REQ;
   wire eng_idle = eng_state == ES_IDLE;
   wire eng_abort = flush && eng_op != OP_MRD && eng_op != OP_MWR;
 
@@ -998,6 +1020,8 @@ module slot_demapper #(
   wire        g_bv = eng_entry[G_BV];
   wire [8:0]  g_bound = eng_entry[8:0];
   wire        g_restart = sc_changed || g_dirty || bound_valid != g_bv || (bound_valid && bound_member != g_bound);
+  wire        bound_switch = g_bv && bound_op_member != g_bound;
+  wire        bound_op_done = eng_op == OP_BOUND && ((eng_state == ES_C4 && !bound_switch) || (eng_state == ES_WR && eng_grant));
 
   // ENGINE SEQUENCE
   reg eng_event_lom;
@@ -1028,6 +1052,9 @@ module slot_demapper #(
             if (pick_v5) begin
               eng_op <= OP_V5;
               eng_state <= ES_WR;
+            end else if (pick_bound) begin
+              eng_op <= OP_BOUND;
+              eng_state <= ES_RD;
             end else if (pick_mreg) begin
               eng_op <= (mr_write && !mr_status) ? OP_MWR : OP_MRD;
               eng_state <= ES_RD;
@@ -1069,6 +1096,10 @@ module slot_demapper #(
                 eng_state <= ES_WR;
                 eng_event_oor <= c3_oor && !e_oor;
               end
+              OP_BOUND: begin
+                eng_state <= bound_switch ? ES_WR : ES_IDLE;
+                scan_commit <= bound_switch;
+              end
               default: begin
                 eng_state <= ES_WR;
                 scan_commit <= 1'b1;
@@ -1107,6 +1138,8 @@ module slot_demapper #(
             eng_wdata <= {13'd0, ST_MFH, v5_burst[15], 5'd0, v5_burst[14:0], 11'h7ff, 17'd0};
             eng_mask_fields <= mask_fields((M_STATE & ~M_LOM) | (v5_burst[15] ? M_LOM : 64'd0));
           end
+        end else if (pick_bound) begin
+          eng_addr <= {3'b111, bound_op_group};
         end else if (pick_mreg) begin
           eng_addr <= mr_member;
         end else if (pick_fold) begin
@@ -1143,6 +1176,15 @@ module slot_demapper #(
           OP_SUPD: begin
             eng_wdata <= u_data;
             eng_mask_fields <= mask_fields(u_mask);
+          end
+          OP_BOUND: begin
+            eng_wdata <= {54'd0, 1'b1, bound_op_member};
+            eng_mask_fields <= mask_fields(M_GROUP & ~M_DIRTY);
+            scan_group <= bound_op_group;
+            scan_running <= 1'b1;
+            scan_bound <= bound_op_member;
+            scan_restart <= 1'b1;
+            scan_read_pointer <= rp_next;
           end
           default: begin
             eng_wdata <= {53'd0, 1'b0, bound_valid, bound_member};
@@ -1499,6 +1541,152 @@ module slot_demapper #(
     end
   end
 
+  // BOUND SEARCH
+  // A justification of a writing member holds its group's rows until the
+  // bound member has been found again from the bytes of one whole round.
+  // Within a round the most delayed byte comes last in position, and on equal
+  // delay the later byte wins, which is the bound member's rule. A changed
+  // bound restarts the group through the commit port and is written to the
+  // group entry, so the next scan commit agrees. One group is searched at a
+  // time, the others stay held in search_wanted until their turn.
+  localparam [1:0] SS_IDLE = 2'd0;
+  localparam [1:0] SS_ARM = 2'd1;
+  localparam [1:0] SS_RUN = 2'd2;
+
+  function delay_below;
+    input [6:0] a_dm;
+    input [7:0] a_db;
+    input [6:0] b_dm;
+    input [7:0] b_db;
+    reg   [7:0] raw;
+    begin
+      raw = {1'b0, a_dm} - {1'b0, b_dm} - {7'd0, a_db < b_db};
+      delay_below = raw[7] ? raw >= 8'd208 : raw >= 8'd48;
+    end
+  endfunction
+
+  reg  [GROUPS-1:0] search_wanted;
+  reg  [GROUPS-1:0] search_free;
+  reg  [5:0]        search_next;
+  integer           pick;
+
+  wire [GROUPS-1:0] search_busy = (search_state == SS_IDLE) ? {GROUPS{1'b0}} : {{(GROUPS-1){1'b0}}, 1'b1} << search_group;
+  wire [GROUPS-1:0] op_busy = bound_op_valid ? {{(GROUPS-1){1'b0}}, 1'b1} << bound_op_group : {GROUPS{1'b0}};
+
+  // lowest waiting group
+  always @* begin
+    search_free = search_wanted & ~search_busy & ~op_busy;
+    search_next = 6'd0;
+    for (pick = GROUPS - 1; pick >= 0; pick = pick - 1)
+      if (search_free[pick])
+        search_next = pick[5:0];
+  end
+
+  wire       search_any = |search_free;
+  wire       s5_justify = s5_valid && s5_kind[1] && s5_writing;
+  wire       s5_round = s5_valid && s5_slot != search_slot;
+  wire       search_again = s5_justify && search_state != SS_IDLE && s5_grp == search_group;
+  wire       search_end = search_state == SS_RUN && s5_round && !search_again;
+  wire       search_handover = search_end && !bound_op_valid;
+  wire       search_start = (search_state == SS_ARM && s5_round && !search_again) || (search_handover && search_any);
+  wire [5:0] search_target = search_end ? search_next : search_group;
+  wire       search_hit = s5_valid && s5_kind != 2'b11 && s5_writing && s5_grp == search_target;
+  wire       search_lags = !search_found || !delay_below(s5_dm, s5_db, search_dm, search_db);
+  wire       search_leads = !search_found || delay_below(s5_dm, s5_db, search_lead_dm, search_lead_db);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_state <= SS_IDLE;
+      search_group <= 6'd0;
+      search_slot <= 8'd0;
+      search_found <= 1'b0;
+      search_wanted <= {GROUPS{1'b0}};
+      bound_op_valid <= 1'b0;
+      bound_op_again <= 1'b0;
+    end else if (scan_abort) begin
+      search_state <= SS_IDLE;
+      search_found <= 1'b0;
+      search_wanted <= {GROUPS{1'b0}};
+      bound_op_valid <= 1'b0;
+      bound_op_again <= 1'b0;
+    end else begin
+      if (s5_valid)
+        search_slot <= s5_slot;
+
+      // held groups
+      for (pick = 0; pick < GROUPS; pick = pick + 1) begin
+        if (search_handover && !search_found && search_group == pick[5:0])
+          search_wanted[pick] <= 1'b0;
+        if (bound_op_done && !bound_op_again && bound_op_group == pick[5:0])
+          search_wanted[pick] <= 1'b0;
+        if (s5_justify && s5_grp == pick[5:0])
+          search_wanted[pick] <= 1'b1;
+      end
+
+      // search sequence
+      case (search_state)
+        SS_IDLE: begin
+          if (search_any) begin
+            search_state <= SS_ARM;
+            search_group <= search_next;
+          end
+        end
+        SS_ARM: begin
+          if (s5_round)
+            search_state <= SS_RUN;
+        end
+        default: begin
+          if (search_end) begin
+            if (bound_op_valid)
+              search_state <= SS_ARM;
+            else if (search_any)
+              search_group <= search_next;
+            else
+              search_state <= SS_IDLE;
+          end
+        end
+      endcase
+      if (search_again)
+        search_state <= SS_ARM;
+
+      // candidate
+      if (search_start)
+        search_found <= search_hit;
+      else if (search_state == SS_RUN && search_hit)
+        search_found <= 1'b1;
+
+      // result handed to the engine
+      if (search_handover)
+        bound_op_valid <= search_found;
+      else if (bound_op_done)
+        bound_op_valid <= 1'b0;
+      if (search_handover)
+        bound_op_again <= 1'b0;
+      else if (s5_justify && bound_op_valid && s5_grp == bound_op_group)
+        bound_op_again <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (search_hit && (search_start || (search_state == SS_RUN && !search_end && search_lags))) begin
+      search_member <= s5_member;
+      search_dm <= s5_dm;
+      search_db <= s5_db;
+    end
+    if (search_hit && (search_start || (search_state == SS_RUN && !search_end && search_leads))) begin
+      search_lead_dm <= s5_dm;
+      search_lead_db <= s5_db;
+    end
+    if (search_handover) begin
+      bound_op_group <= search_group;
+      bound_op_member <= search_member;
+      bound_op_lead_dm <= search_lead_dm;
+      bound_op_lead_db <= search_lead_db;
+    end
+  end
+
+  assign group_hold = search_wanted;
+
   // READ POINTER AT RESTART
   // The least-delayed member's next whole word, computed all the time from
   // the latest round so that a commit takes it without waiting.
@@ -1506,9 +1694,15 @@ module slot_demapper #(
   reg  [6:0]  rp_mfm;
   wire [10:0] rp_word;
 
+  // A bound switch takes the pointer from the search's least-delayed member.
+  // The operation lasts longer than this pipeline, so each commit sees its own.
+  wire        rp_search = eng_op == OP_BOUND;
+  wire [6:0]  rp_from_dm = rp_search ? bound_op_lead_dm : rp_dm;
+  wire [7:0]  rp_from_db = rp_search ? bound_op_lead_db : rp_db;
+
   always @(posedge clk) begin
-    rp_b <= slot_diff(r_slot, rp_db, vc_bytes);
-    rp_mfm <= mf_diff(r_mf, rp_dm, r_slot < rp_db);
+    rp_b <= slot_diff(r_slot, rp_from_db, vc_bytes);
+    rp_mfm <= mf_diff(r_mf, rp_from_dm, r_slot < rp_from_db);
     rp_next <= (rp_word == lap_last) ? 11'd0 : rp_word + 11'd1;
   end
 

@@ -285,6 +285,24 @@ A pass that sees a justification entry, or any pending correction, may have
 compared delays taken on both sides of a step, so it is repeated without a
 commit (a changed W is kept as the group entry's dirty bit).
 
+A justification can change the bound member at once, so the scan is too slow
+to follow it. When a writing member justifies, its group is held (no row
+requests) and a bound search watches the group's bytes at S5 for one whole
+round, from one round boundary to the next. A writing member whose delay is
+at or above the candidate's becomes the candidate, which gives the most
+delayed member and, on equal delay, the one later in bus order. The
+least-delayed member is kept as well. The engine then reads the group entry,
+and if the group is running with another bound member, it writes the new one
+there and commits a restart with the least-delayed member's next whole word,
+so the next scan commit agrees. The hold ends with that operation.
+
+One group is searched at a time. Groups that justify while another is searched
+stay held and are searched in turn, each starting at the round boundary where
+the previous one ends. A second justification in the group being searched
+starts its search again, and one that comes during the engine operation gets
+another search. With justifications in k groups in one V3 round, the last is
+held for about k + 1 rounds (3.6 us each for VC-12, 4.8 us for VT1.5).
+
 A visit reads every member twice, 504 reads for VC-12 and 672 for VT1.5. The
 datapath's load does not depend on how many members are enabled, because the
 bus always carries every member. Of the 12,875 core cycles of a frame, the

@@ -332,3 +332,7 @@ What the models leave out
   a whole row buffer in one cycle.
 - Delays more than half the delay cycle apart, alignment itself, the VT1.5
   lap set from the group, and runs with more than five demapper events.
+- Pointer justifications. A member's delay changes only through its
+  alignment events, so the bound search that holds a group's rows after a
+  justification, and the restart on a changed bound, are left to the bench
+  (zero_lag) and are not model-checked.

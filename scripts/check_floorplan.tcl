@@ -254,6 +254,24 @@ foreach inst $pads {
 report "core supply pads joined to the ring" [expr {[llength $unjoined] == 0}] \
   [expr {[llength $unjoined] ? "not joined: [join $unjoined {, }]" : "all twelve"}]
 
+# No supply shape on TopMetal1 or TopMetal2 is wider than 30 um both ways, the
+# width above which the kit's extra rules want slits (Slt.c). Shapes are taken
+# one by one, so shapes that touch are left to those rules (make drc-extra).
+set wide {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {TopMetal1 TopMetal2}} continue
+      if {[microns [$wire getDX]] > 30.0 && [microns [$wire getDY]] > 30.0} {
+        lappend wide [format "%s %s at (%.1f, %.1f)" $name [[$wire getTechLayer] getName] \
+          [microns [$wire xMin]] [microns [$wire yMin]]]
+      }
+    }
+  }
+}
+report "top-metal supply shapes at most 30 um wide" [expr {[llength $wide] == 0}] \
+  [expr {[llength $wide] ? "[llength $wide] wider: [join [lrange $wide 0 3] {; }]" : "none wider"}]
+
 # ROUTING LAYERS
 # Signals stay on Metal1 to Metal5, in the flow's settings and in the database.
 set config [open $config_file]

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The floorplan check must fail on a placed database with a rotated SRAM, on one
-# with a pad on the wrong side and on one with a broken scan chain.
+# with a pad on the wrong side, on one with a broken scan chain and on one with
+# a supply strap too wide for the kit's slit rule.
 cd "$(dirname "$0")/.."
 placed=${FLOORPLAN_ODB:-build/flow/results/ihp-sg13g2/truckee_ddc/base/3_place.odb}
 folder=build/flow/check_floorplan_test
@@ -12,7 +13,7 @@ SPOIL_INPUT=$placed SPOIL_FOLDER=$folder openroad -no_splash -exit tests/spoil_f
 
 passed=0
 failed=0
-for case in "rotated:FAIL orientation" "wrong_side:FAIL pad sides" "broken_chain:FAIL scan chains"; do
+for case in "rotated:FAIL orientation" "wrong_side:FAIL pad sides" "broken_chain:FAIL scan chains" "wide_strap:FAIL top-metal supply shapes"; do
   name=${case%%:*}
   expected=${case#*:}
   FLOORPLAN_ODB=$folder/$name.odb openroad -no_splash -exit scripts/check_floorplan.tcl \

@@ -41,3 +41,13 @@ foreach inst [$block getInsts] {
   }
 }
 write_db $folder/broken_chain.odb
+
+# WIDE SUPPLY STRAP
+# A VDD strap 60 um square on TopMetal2 beside the south ring.
+set core [$block getCoreArea]
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+odb::dbSBox_create $swire [[ord::get_db_tech] findLayer TopMetal2] \
+  [expr {[$core xMin] + 400 * $dbu}] [expr {[$core yMin] - 60 * $dbu}] \
+  [expr {[$core xMin] + 460 * $dbu}] [$core yMin] STRIPE
+write_db $folder/wide_strap.odb

@@ -49,6 +49,17 @@ the tree, hold repair and routing the router counts 55% (run pass3). The
 column arithmetic below follows any core size and stops with an error if a
 channel would fall under 60 um.
 
+The die is locked at 3,430 um, so later RTL must fit the frozen core. The
+mended RTL of runs pass10 and pass10b (register reads, bound member and bound
+search, MFI range check, ring spacing) holds 1,165,538 um2 of cells in
+pass10's placement, 53.47%. About 61,000 um2 of that was tie cells: the
+floorplan gives every constant input its own tie (8,417 of them), most of them
+for the RESET_B pins of flops without a reset, since the kit has no flop
+without one. After global placement ``flow/scripts/tie_share.tcl`` merges the
+ties of each 50 um tile, up to eight loads a tie, which removes 6,866 of them.
+The placed design of run pass10b then holds 1,115,707 um2 of cells, 52.79%
+(``scripts/check_floorplan.tcl`` on ``3_place.odb``).
+
 SRAM columns
 ------------
 

@@ -30,6 +30,8 @@ module ddc_mapper (
   int      blocks [GROUPS_MAX];         // every whole block
   int      jumps [GROUPS_MAX];
   int      bad_blocks [GROUPS_MAX];         // wrong or out of order, only the first few are printed
+  realtime watch_from [GROUPS_MAX];   // first row accepted from this time on is kept, 0 for none
+  int      watched_row [GROUPS_MAX];
 
   // BLOCK BEING RECEIVED
   int          block_group;
@@ -85,6 +87,8 @@ module ddc_mapper (
       blocks[g] = 0;
       jumps[g] = 0;
       bad_blocks[g] = 0;
+      watch_from[g] = 0.0;
+      watched_row[g] = -1;
     end
   end
 
@@ -327,7 +331,14 @@ module ddc_mapper (
     end
   endtask
 
+  task automatic watch(input int group, input realtime from);
+    watch_from[group] = from;
+    watched_row[group] = -1;
+  endtask
+
   task automatic accept(input int group, input int row);
+    if (watch_from[group] > 0.0 && $realtime >= watch_from[group] && watched_row[group] < 0)
+      watched_row[group] = row;
     last_row[group] = row;
     last_row_time[group] = $realtime;
     rows[group]++;

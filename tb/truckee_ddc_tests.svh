@@ -307,7 +307,7 @@
     // and refusals tried while rows are granted, two justifications change a bound member, and BIST
     // runs in that traffic.
     static task automatic test_zero_lag();
-      realtime first_aligned;
+      realtime first_aligned, stopped_at;
       vt = 1'b0;
       framer.vt = 1'b0;
       random_start_and_sweeps();
@@ -336,7 +336,10 @@
       mapper.drop_ready(3.0, 3000, 3.0);
       wait_rows(used_groups(), 3, $realtime + 300_000.0, "zero-lag traffic after a long stop of egr_ready");
       check_irq_status(7'h7F, 7'h00, "after the zero-lag traffic");
+      writers_stop_after_justification(28, stopped_at);
       bound_after_justification();
+      wait_until(stopped_at + 650_000.0);
+      ring.ops::expect_read(GROUP_STATUS + 28, 32'hFFFF_FFFF, 32'd0, "GROUP_STATUS of group 28 after its last writing member was disabled");
       mbist_in_traffic();
     endtask
 
@@ -462,6 +465,30 @@
       end
     endtask
 
+    // WRITERS STOP AFTER A JUSTIFICATION
+    // All members of a group but one are disabled, that one justifies negatively and is disabled
+    // as soon as its V3 has been sent, so that the bound search of the next round finds no writing
+    // member. The group must stop running within one scan and one visit (0.61 ms), and GROUP_STATUS
+    // then reads 0.
+    static task automatic writers_stop_after_justification(input int group, output realtime stopped);
+      int kept, done;
+      kept = expected_bound(group);
+      mapper.jumps_until[group] = 1.0e12;
+      for (int m = 0; m < MEMBERS_MAX; m++)
+        if (plan_group[m] == group && m != kept) begin
+          mapper.masked[group][plan_sequence[m]] = 1'b1;
+          ring.ops::write(MEMBER_CONFIG + m, {1'b0, member_word(m)[30:0]});
+        end
+      done = framer.justifications_done[kept];
+      framer.justify(kept, 1'b0);
+      while (framer.justifications_done[kept] == done)
+        @(negedge ing_clk);
+      ring.ops::write(MEMBER_CONFIG + kept, {1'b0, member_word(kept)[30:0]});
+      stopped = $realtime;
+      mapper.masked[group][plan_sequence[kept]] = 1'b1;
+      note($sformatf("group %0d: member %0d justified and was disabled, the others before it", group, kept));
+    endtask
+
     // BOUND MEMBER AFTER A JUSTIFICATION
     // In group 29 the bound member, last on the bus, justifies negatively, so that the member before
     // it on the bus becomes the bound. In group 30 the member first on the bus justifies positively and
@@ -469,6 +496,7 @@
     // 250 us. Until both are made, group 31 is disabled and enabled over other groups' regions.
     static task automatic bound_after_justification();
       int lowered, raised, groups [2], members [2], expected, trial, attempts;
+      int rounds [2];
       logic [63:0] watched;
       logic [31:0] status;
       realtime made [2];
@@ -490,6 +518,11 @@
                      lowered, groups[0], raised, groups[1]));
       framer.justify(lowered, 1'b0);
       framer.justify(raised, 1'b1);
+      foreach (groups[i])
+        fork
+          automatic int k = i;
+          justification_round(members[k], groups[k], rounds[k]);
+        join_none
 
       // Refusals go on at least 60 times and until both bounds are judged; GROUP_STATUS is read
       // between them from each justification on
@@ -524,8 +557,57 @@
                                  groups[i], expected, members[i]));
       end
       wait_rows(watched, 5, $realtime + 300_000.0, "after justifications that change the bound member");
-      foreach (groups[i])
+
+      // The negative justification's V3 comes a TU column before the positive one's stuff byte,
+      // so group 29 is searched first
+      foreach (groups[i]) begin
         check_group_status(groups[i]);
+        check_restart_row(groups[i], rounds[i], i + 1);
+      end
+    endtask
+
+    // Chip round of a member's justification, taken at the V3 or the stuff byte after it. The first
+    // row sent 10 us later, when rows granted before the hold have left, is the restart row.
+    static task automatic justification_round(input int member, input int group, output int round);
+      int done;
+      done = framer.justifications_done[member];
+      while (framer.justifications_done[member] == done)
+        @(negedge ing_clk);
+      round = (framer.frame / 4) * vc_bytes(vt) + 18 * tu_width(vt) - 2;
+      mapper.watch(group, $realtime + 10_000.0);
+    endtask
+
+    // Row of the least-delayed member's next whole word when its byte of the given round is the latest
+    static function automatic int restart_row(input int lead, input int round);
+      int number, b, index;
+      number = framer.base[lead] + round;
+      b = number % vc_bytes(vt);
+      index = payload_index(vt, b);
+      if (index < 0)
+        index = payload_index(vt, b + 1);
+      return (((number / vc_bytes(vt)) % lap_multiframes(vt) * payload_bytes(vt) + index) / 8 + 1) % lap_words(vt);
+    endfunction
+
+    // A bound change after a justification restarts the group at the least-delayed member's next
+    // whole word, as it stands when the bound search ends. The search watches one whole round from
+    // the boundary after the justification, and groups justified in one V3 round are searched in
+    // turn, so the group searched in place turn (1 for the first) commits in round turn + 1 after
+    // the justification's. One round earlier is also taken, for the latency of the commit.
+    static task automatic check_restart_row(input int group, input int round, input int turn);
+      int lead, row, early, late;
+      lead = -1;
+      for (int m = 0; m < MEMBERS_MAX; m++)
+        if (plan_group[m] == group && !mapper.masked[group][plan_sequence[m]] &&
+            (lead < 0 || framer.base[m] > framer.base[lead]))
+          lead = m;
+      row = mapper.watched_row[group];
+      early = restart_row(lead, round + turn);
+      late = restart_row(lead, round + turn + 1);
+      note($sformatf("group %0d restarted at row %0d after a justification in round %0d, least-delayed member %0d",
+                     group, row, round, lead));
+      check(row == early || row == late,
+            $sformatf("group %0d restarted at row %0d after a justification in round %0d, expected %0d or %0d (member %0d's next whole word)",
+                      group, row, round, early, late, lead));
     endtask
 
     static task automatic random_start_and_sweeps();

@@ -180,7 +180,9 @@ Runs
        negatively, which makes the member before it on the bus the bound,
        and the first member on the bus of group 30 positively, which makes it
        the bound. Until both are made group 31, disabled, is enabled over one
-       other group's region at least 60 times. MBIST in that traffic, then the
+       other group's region at least 60 times. Before them, group 28 is cut to
+       its bound member, which justifies negatively and is disabled as soon as
+       its V3 has been sent. MBIST in that traffic, then the
        configuration written again.
      - R3, R4, R7, R8; every group carrying traffic; resets from a random
        state, together and across each crossing; group registers while rows
@@ -192,7 +194,12 @@ Runs
        and GROUP_STATUS read in traffic that of its own group, every SQ 7
        and every overlapping region refused, with IRQ_STATUS bit 6; rows
        bit-exact through both justifications and the new bound member in
-       GROUP_STATUS within 250 us of each; at most two words
+       GROUP_STATUS within 250 us of each; the first row of groups 29 and 30
+       10 us after their justification the least-delayed member's next whole
+       word as it stood when the group's bound search ended (round j + 2 for
+       group 29 and j + 3 for group 30, one round earlier also taken, with j
+       the V3 round); GROUP_STATUS of group 28 0 0.65 ms after its last
+       member was disabled; at most two words
        after the long drop of ready; during MBIST egr_valid low and member
        registers busy; BIST done with no failure, and not before the 81,920
        cycles that March C- needs for the eight banks alone; configuration
@@ -305,6 +312,22 @@ which came in with the scan chains. Each survivor is answered as follows.
    * - demapper scan abort, engine state constants
      - not answered; see below
      - survive
+
+On the RTL with the bound search after a justification, ``signoff run
+--only design,bench,coverage,mutants`` (output ``build/signoff/check``) caught
+25 of 30 drawn mutants and 14 of 20 control mutants, against bars of 26 and
+14. The exact restart row in zero_lag catches a bit of the search's
+least-delayed delay taken into the restart pointer (row 311 against 310). The
+survivors in the drawn set are the tracker's generation of group 8 stuck at
+one, the overhead decode at the end of a row, the bank 1 read enable, the scan
+output multiplexer select, and a group held after a search that found no
+writing member. That group is not running, and the search keeps repeating
+until a member writes again, then releases the hold a few rounds later, before
+the restart row can have been written, so no pin shows the hold. The control
+survivors are the scan abort and scan valid constants, the engine's ES_RD
+constant for the two justification flags, the read pointer at a scan commit
+(GROUP_STATUS of group 28 reads 0 with it as well) and the C4 term of the end
+of a bound operation, which only releases the hold a few cycles early.
 
 The control survivors left are the scan abort outside CTL_RUN, the value that
 an abort gives the scan pipeline's first valid bit, the case match of the

@@ -336,10 +336,13 @@
       mapper.drop_ready(3.0, 3000, 3.0);
       wait_rows(used_groups(), 3, $realtime + 300_000.0, "zero-lag traffic after a long stop of egr_ready");
       check_irq_status(7'h7F, 7'h00, "after the zero-lag traffic");
-      writers_stop_after_justification(28, stopped_at);
+
+      // The stopped group is numbered below 29 and 30, so a search of it that went on after finding
+      // no member would come ahead of theirs and move their restart rows
+      writers_stop_after_justification(3, stopped_at);
       bound_after_justification();
       wait_until(stopped_at + 650_000.0);
-      ring.ops::expect_read(GROUP_STATUS + 28, 32'hFFFF_FFFF, 32'd0, "GROUP_STATUS of group 28 after its last writing member was disabled");
+      ring.ops::expect_read(GROUP_STATUS + 3, 32'hFFFF_FFFF, 32'd0, "GROUP_STATUS of group 3 after its last writing member was disabled");
       mbist_in_traffic();
     endtask
 

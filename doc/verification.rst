@@ -404,15 +404,14 @@ late sit in vt15, which waits for its second alignment signals anyway. With
 load of about 9, against 32.6 s for the previous revision measured just
 before at a load of about 5; the same bench took 32.5 s at the lower load.
 
-Results on the current RTL
---------------------------
+Checks of the mended faults
+---------------------------
 
-On the RTL of this revision five of the six runs fail, each on one or more of
-six faults found by simulations of the chip from its pins. Only mbist_exit
-passes. Coverage and mutants cannot be judged until every run passes, so the
-figures further down are those of the RTL before these checks were added. The
-first message of each check is given below (``signoff run --only
-design,bench,coverage,mutants``, output ``build/signoff/check``).
+Six faults found by simulations of the chip from its pins are mended in this
+revision, and each has a check in the runs below. Every run passes on this
+RTL. On the RTL before the mends (commit b1b0133) five of the six runs failed,
+each with the first message given below (``signoff run --only
+design,bench,coverage,mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +419,7 @@ design,bench,coverage,mutants``, output ``build/signoff/check``).
 
    * - Rule
      - Run
-     - First message on this RTL
+     - First message on the RTL before the mends
    * - group registers show their own group while rows are granted
      - zero_lag
      - ``GROUP_CONFIG 21 read in traffic: status 01, 0x80071d40, expected

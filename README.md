@@ -13,21 +13,23 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 The picture is the routed ECO database of run rel10, drawn by
 `scripts/layout_picture.tcl`.
 
-**Release 1.0.1 is not made.** Commit e0325cc, which this checkout
-continues, times every output pad into the locked 9.7 pF of board (1.0 used
-9.75 pF) and changes the ECO's setup repair so that it removes no buffers
-(runs/rel101.rst gives why). Its release run, rel101, **fails sign-off**:
-five egress outputs miss the capture-mode tester strobe (worst egr_tag[4],
--0.251 ns at slow), because the clk_div2 clock gate landed on a long branch
-of the clk tree in this build's placement; one core buffer's load reads
-313 fF against 300 fF; and five tck clock pins' slew reads 209 ps against
-150 ps at typical. The output pads' board pins now pass at 9.7 pF. The
-kit's extra DRC rules have no complete result: the run of its own was
-killed for memory beside the sign-off, and the sign-off's drc, which ran
-them too, had not ended when the record was written; by then it had marked
-TopMetal1 and TopMetal2 wider than 30 um without a slit (Slt.c) at six
-places just inside the pad ring, which stay open. Until a fix at the clock tree passes a clean release
-run, release 1.0 below is the release, and the figures are its own.
+**This revision is not signed off.** It mends six faults that simulations
+of the chip from its pins found in release 1.0's RTL: group register reads
+while rows are granted, the bound member when a less-delayed member resolves
+later, the bound member after a pointer justification (a bound search now
+holds the group's rows for about a round), the MFI range check, ring frames
+sent closer than 32 idle cycles, and GROUP_STATUS of a group that is not
+running. Each has a check in the testbench that failed before its mend
+(doc/verification.rst). The flow changes with it: the supply pad straps are
+cut into fingers for the kit's slit rule, the flow times the egress pads
+against the capture-mode strobe, tie cells are shared so that the larger
+RTL still fits the locked die at 52.79%, and power, IR and supply EM are
+judged in the workload's full-load window. Run pass10b, the layout of this
+RTL, PASS10B_STATUS (runs/pass10b.rst). Release 1.0.1, which changed only
+the board load, was not made (runs/rel101.rst).
+
+Release 1.0 below is the last release, and the figures in the table are its
+own, for its own RTL.
 
 **Release 1.0 is commit a3b7e23. Its release run, rel10, is one `make
 signoff` on a clean checkout of that commit, and it gives `SIGNOFF OPEN`:

@@ -14,3 +14,5 @@ pass8,b2f7c6d,sign-off (make signoff on a clean clone of 3279aff; resumed at the
 pass9,e29f3b8,sign-off (pass8's build continued from the second ECO round with e29f3b8; make signoff with --record),+0.524,0.00,+0.060,0,0,1300894,full sign-off: SIGNOFF OPEN; 26 pass; open only on pending rows: pad board caps 10000.5 fF (lock) and top_layer (tool); no router violation (pass8: 2 Metal2 shorts at the clk pad); worst setup +0.206 capture; bscan hold +0.078
 rel10,a3b7e23,sign-off (make signoff on a clean clone of release 1.0; one piece; 4 h 30 min),+0.524,0.00,+0.060,0,0,1300894,release run: SIGNOFF OPEN; 26 pass; open only on pending rows: pad board caps 10000.5 fF (lock) and top_layer (tool; tried again with 1.6d); routed database bit-identical to pass9; supply EM 90.6% pass; IR VDD 0.936% VSS 0.827%; scan reset EXTEST MBIST BSDL pass
 rel101,e0325cc,sign-off (make signoff: clean clone of bbba6da to the ECO; resumed at the ECO with e0325cc after GRT-0265; sign-off started again after an out-of-memory kill),,,,0,,,first release run of 1.0.1: FAILS; capture egress outputs miss the strobe (egr_tag[4] -0.251 ns; 5 of 27; clk_div2 gate on a long clk branch); one core pin 313 fF > 300; tck clock slew 209 ps > 150 at typical (5 pins); routing open on top_layer (tool) only; output pads at 9.7 pF pass; drc (extra rules on) not ended when recorded; lvs 27/27; extra-rules DRC run killed for memory
+pass10,dc510b4,detailed route (stopped),,,,,,,mended RTL without the tie merge: placement 1165538 um2 of cells; 53.47% against 53% (8;417 ties); stopped so that pass10b could run
+pass10b,f3aeb71,routed ECO and partial sign-off (make signoff stopped before the seal ring; slack clocks electrical parasitics power ir run alone),+0.260,0.00,+0.122,0,0,,mended RTL with shared ties: placement 1115707 um2 of cells; 52.79%; slack 99/99 (capture +0.096); clocks 120.0 ps; electrical 46/46; power 155.3 mW in the full-load window; IR 0.840%; supply EM 66.2% worst; drc lvs and the rest of sign-off not run

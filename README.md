@@ -8,10 +8,10 @@ by its multiframe position, and sends each group's payload, re-interleaved in
 sequence order, to the mapper as 16-bit words tagged with the group number. It
 is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
-![Routed chip](doc/images/layout.png)
+![Routed chip](doc/images/layout_pass10b.png)
 
-The picture is the routed ECO database of run rel10, drawn by
-`scripts/layout_picture.tcl`.
+The picture is the routed ECO database of run pass10b, drawn by
+`scripts/layout_picture.tcl`; doc/images/layout.png is release 1.0's.
 
 **This revision is not signed off.** It mends six faults that simulations
 of the chip from its pins found in release 1.0's RTL: group register reads
@@ -25,8 +25,25 @@ cut into fingers for the kit's slit rule, the flow times the egress pads
 against the capture-mode strobe, tie cells are shared so that the larger
 RTL still fits the locked die at 52.79%, and power, IR and supply EM are
 judged in the workload's full-load window. Run pass10b, the layout of this
-RTL, PASS10B_STATUS (runs/pass10b.rst). Release 1.0.1, which changed only
-the board load, was not made (runs/rel101.rst).
+RTL (commit f3aeb71), was routed and passed the routed ECO, and sign-off's
+slack, clocks, electrical, parasitics, power and ir checks pass on it; the
+rest of sign-off (seal ring and fill, drc, lvs, routing, gatesim and the
+release bars) was not run, so the figures below are partial
+(runs/pass10b.rst). Release 1.0.1, which changed only the board load, was
+not made (runs/rel101.rst).
+
+| Target (specification) | Run pass10b (f3aeb71, partial) | Command |
+|---|---|---|
+| Setup at slow, clk 9.708 ns | +0.260 ns in func | sign-off slack (`--only`) |
+| Capture-mode tester strobe on the egress pads | +0.096 ns (egr_data[7]) | sign-off slack (`--only`) |
+| Hold at every corner | +0.122 ns (bscan, fast); func +0.149 ns; egress output hold +0.153 ns | sign-off slack (`--only`) |
+| Clock slew 150 ps at typical | 120.0 ps | sign-off clocks (`--only`) |
+| Slew and capacitance limits | pass, 46 of 46 | sign-off electrical (`--only`) |
+| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 66.2%, VDD Metal1 64.5% | `make check-supply-em` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.840% at 155.3 mW; VDD 1.050%, VSS 0.925% | sign-off ir, `make report-ir` |
+| Utilization 53% | 52.79% placed | `make check-floorplan` |
+| Core-clock trunk | pass | `make check-trunk` |
+| Bench, coverage, mutants | pass: 100% throughput; lines 98.63%, branches 97.91%; mutants 26 of 30 and 14 of 20 | `make bench` |
 
 Release 1.0 below is the last release, and the figures in the table are its
 own, for its own RTL.

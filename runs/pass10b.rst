@@ -78,9 +78,10 @@ specification's power rules need, in a folder of its own
 parasitics,slack,clocks,electrical,power,ir --out build/signoff/partial``).
 Not run on this layout: seal ring and fill, drc, lvs, antenna, routing,
 gatesim, equivalence and the rest of sign-off, the kit's extra DRC rules,
-``make margins``, ``pad-timing``, ``ir-bist``, ``scan-sim``,
-``reset-xcheck``, ``extest-sim``, ``mbist-sim``, ``bsdl-check``,
-``check-trunk`` and ``check-routing-layers``.
+``make pad-timing``, ``ir-bist``, ``scan-sim``, ``reset-xcheck``,
+``extest-sim``, ``mbist-sim`` and ``bsdl-check``. ``check-trunk``,
+``check-routing-layers``, ``report-utilization`` and ``margins`` were run
+afterwards (below).
 
 Sign-off checks run
 -------------------
@@ -205,12 +206,18 @@ passes (71,185 routed nets, none above Metal5); ``make report-utilization``
 reads 52.79% on the placed database, within 50 to 53% (the routed database,
 with the tree, hold cells and the ECO's cells, counts 55.56%).
 
+``make margins`` on the sign-off output (slow corner, func): the group
+tracker's choice and advance +0.795 ns (rel10 +0.747), egr_ready into its
+capture register +0.770 ns (rel10 +0.566), the ingress input budget
++1.578 ns, the egress output budget against egr_clk +3.651 ns, and the ring
++19.441 ns in and +12.715 ns out.
+
 Not done
 --------
 
 - The whole sign-off, with the seal ring and fill, drc, lvs and the
   release bars, and the kit's extra DRC rules on the sealed GDS, which is
   where the finger straps' Slt.c result would show.
-- ``make margins``, ``pad-timing``, ``ir-bist``, ``scan-sim``,
+- ``make pad-timing``, ``ir-bist``, ``scan-sim``,
   ``reset-xcheck``, ``extest-sim``, ``mbist-sim`` and ``bsdl-check`` on
   this database, and ``make model``.

@@ -42,6 +42,9 @@ not made (runs/rel101.rst).
 | Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 66.2%, VDD Metal1 64.5% | `make check-supply-em` |
 | Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.840% at 155.3 mW; VDD 1.050%, VSS 0.925% | sign-off ir, `make report-ir` |
 | Utilization 53% | 52.79% placed | `make check-floorplan` |
+| Group tracker choice and advance in one cycle | +0.795 ns at slow | `make margins` |
+| egr_ready within its clk_div2 budget | +0.770 ns at slow | `make margins` |
+| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.578, +3.651, +12.715 ns at slow | `make margins` |
 | Core-clock trunk | pass | `make check-trunk` |
 | Bench, coverage, mutants | pass: 100% throughput; lines 98.63%, branches 97.91%; mutants 26 of 30 and 14 of 20 | `make bench` |
 

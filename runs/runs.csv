@@ -9,7 +9,7 @@ pass3,981d08f,sign-off (sealed and filled gds),-1.381,-9.509,-0.113,0,91,1311704
 pass4,8561b01,detailed_route (stopped),,,,0,,,tree and global-route repair spent on two artifacts (scan-out mux timed against egr_clk; two-corner egress hold); stopped for pass5
 pass5,40ff7d2,sign-off (routed ECO a8f7c49; sealed and filled gds),+0.532,0.00,+0.061,0,0,,full sign-off: 22 pass; func/shift/bist/bscan slack pass; open capture egr_par -0.590; clocks 28 pins 377 ps; electrical 2 slew 29 cap; 2 Metal2 shorts at clk pad; crossings entries fixed after run
 pass6,9d90445,sign-off (routed ECO 9d90445 on base 40ff7d2; sealed and filled gds),+0.539,0.00,-0.027,0,0,,full sign-off: 25 pass; capture egr_par +0.136; clocks and slews pass; routing no marker; open bscan hold -0.027 (2 endpoints); pad board caps 10000.5 fF (lock); top_layer (tool); supply EM 8 VSS Metal1 segments 106.2%
-pass7,ee11afc,sign-off (make signoff on a clean clone; sign-off of record signoff run -j 4 --record after the make run was stopped by the OOM killer),+0.524,0.00,-0.016,0,0,,full sign-off: 25 pass; supply EM passes (worst 90.6%, 106.2% in pass6) with 20 um TopMetal2 straps; open bscan hold -0.016 (3 endpoints) and new capture egr_par -0.013 from the ECO's 0.15 ns hold margin; pad board caps 10000.5 fF (lock); top_layer (tool)
+pass7,ee11afc,sign-off (make signoff on a clean clone; sign-off of record signoff run -j 4 --record after the make run was stopped by the OOM killer),+0.524,0.00,-0.016,0,0,,full sign-off: 25 pass; supply EM passes (worst 90.6%; 106.2% in pass6) with 20 um TopMetal2 straps; open bscan hold -0.016 (3 endpoints) and new capture egr_par -0.013 from the ECO's 0.15 ns hold margin; pad board caps 10000.5 fF (lock); top_layer (tool)
 pass8,b2f7c6d,sign-off (make signoff on a clean clone of 3279aff; resumed at the second ECO round with b2f7c6d after DPL-0033),+0.524,0.00,+0.060,0,0,1300894,full sign-off with --record: 26 pass; slack passes (worst setup +0.206 capture egr_tag[4]; egr_par +0.355; bscan hold +0.078); routing fails on 2 Metal2 shorts clk_core/pad_clk from the second round's rerouting; pad board caps 10000.5 fF (lock); top_layer (tool); supply EM 90.6% pass; IR VDD 0.936% VSS 0.827%
 pass9,e29f3b8,sign-off (pass8's build continued from the second ECO round with e29f3b8; make signoff with --record),+0.524,0.00,+0.060,0,0,1300894,full sign-off: SIGNOFF OPEN; 26 pass; open only on pending rows: pad board caps 10000.5 fF (lock) and top_layer (tool); no router violation (pass8: 2 Metal2 shorts at the clk pad); worst setup +0.206 capture; bscan hold +0.078
 rel10,a3b7e23,sign-off (make signoff on a clean clone of release 1.0; one piece; 4 h 30 min),+0.524,0.00,+0.060,0,0,1300894,release run: SIGNOFF OPEN; 26 pass; open only on pending rows: pad board caps 10000.5 fF (lock) and top_layer (tool; tried again with 1.6d); routed database bit-identical to pass9; supply EM 90.6% pass; IR VDD 0.936% VSS 0.827%; scan reset EXTEST MBIST BSDL pass

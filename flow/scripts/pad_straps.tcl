@@ -3,10 +3,13 @@
 # pdngen cannot join them to the ring. Each VDD pad's TopMetal2 pin is extended to
 # the outer (VDD) ring. Each VSS pad's TopMetal1 rail is extended under the VDD
 # ring to the inner (VSS) ring and joined to it by a TopVia2 array.
-global strap_block strap_dbu top_metal1 top_metal2 top_via2
+# Every edge lies on the kit's 5 nm manufacturing grid: the kit's rule deck marks
+# any top-metal or TopVia2 edge off it (the Offgrid rules).
+global strap_block strap_dbu strap_grid top_metal1 top_metal2 top_via2
 set strap_block [ord::get_db_block]
 set strap_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
+set strap_grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 set top_via2 [$tech findLayer TopVia2]
@@ -112,14 +115,37 @@ proc clear_rect {rect layer net side} {
 }
 
 # A TopVia2 array filling the overlap of two rectangles, less the enclosure.
+# The array's centre is put on the grid, and the array leaves one grid step on
+# each side of the overlap for that move. Cut, spacing and enclosure are whole
+# grid steps, so every edge of the array is then on the grid too.
 proc via_array {swire name overlap} {
-  global strap_block strap_dbu top_metal1 top_metal2 top_via2
+  global strap_block strap_dbu strap_grid top_metal1 top_metal2 top_via2
   lassign $overlap x0 y0 x1 y1
   set cut [expr {round(0.9 * $strap_dbu)}]
   set spacing [expr {round(1.06 * $strap_dbu)}]
   set enclosure [expr {round(0.5 * $strap_dbu)}]
-  set columns [expr {max(1, ($x1 - $x0 - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
-  set rows [expr {max(1, ($y1 - $y0 - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+  set columns [expr {max(1, ($x1 - $x0 - 2 * $strap_grid - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+  set rows [expr {max(1, ($y1 - $y0 - 2 * $strap_grid - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set x [expr {$x - $x % $strap_grid}]
+  set y [expr {$y - $y % $strap_grid}]
+  foreach step [list $cut $spacing $enclosure $x $y \
+      [expr {($columns * ($cut + $spacing) - $spacing) / 2}] [expr {($rows * ($cut + $spacing) - $spacing) / 2}]] {
+    if {$step % $strap_grid} { error "pad straps: via array $name is off the $strap_grid grid" }
+  }
+  # A via of this name is already in a block whose straps are being remade
+  # (scripts/patch_pad_straps_pass11.tcl): it is used again if it is the same array.
+  set via [$strap_block findVia $name]
+  if {$via ne "NULL" && $via ne ""} {
+    set old [$via getViaParams]
+    if {[$old getNumCutCols] != $columns || [$old getNumCutRows] != $rows
+        || [$old getXCutSize] != $cut || [$old getXCutSpacing] != $spacing
+        || [$old getXTopEnclosure] != $enclosure} {
+      error "pad straps: via $name exists as another array"
+    }
+    return [odb::dbSBox_create $swire $via $x $y STRIPE]
+  }
   set params [odb::dbViaParams]
   $params setBottomLayer $top_metal1
   $params setCutLayer $top_via2
@@ -136,7 +162,7 @@ proc via_array {swire name overlap} {
   $params setNumCutRows $rows
   set via [odb::dbVia_create $strap_block $name]
   $via setViaParams $params
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  odb::dbSBox_create $swire $via $x $y STRIPE
 }
 
 # The widest stretch of the overlap clear of TopVia2 arrays already there, such
@@ -178,7 +204,7 @@ proc clear_of_vias {overlap side} {
 # wider than 30 um each way needs slits (Slt.c), and 6 um clears the wide-line
 # spacing of TopMetal2 (5 um beside a line over 5 um wide and 50 um long).
 proc strap_fingers {rect side} {
-  global strap_dbu
+  global strap_dbu strap_grid
   lassign $rect x0 y0 x1 y1
   set across [expr {$side in {south north}}]
   set low [expr {$across ? $x0 : $y0}]
@@ -187,11 +213,17 @@ proc strap_fingers {rect side} {
   set widest [expr {round(24.0 * $strap_dbu)}]
   set count [expr {max(1, int(ceil(double($high - $low + $gap) / ($widest + $gap))))}]
   set width [expr {($high - $low - ($count - 1) * $gap) / $count}]
+  set width [expr {$width - $width % $strap_grid}]
   set fingers {}
   for {set index 0} {$index < $count} {incr index} {
     set start [expr {$low + $index * ($width + $gap)}]
     set end [expr {$index == $count - 1 ? $high : $start + $width}]
     lappend fingers [expr {$across ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+  }
+  foreach finger $fingers {
+    foreach edge $finger {
+      if {$edge % $strap_grid} { error "pad straps: finger $finger is off the $strap_grid grid" }
+    }
   }
   return $fingers
 }

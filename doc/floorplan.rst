@@ -258,7 +258,12 @@ ring and the pad straps we expect under 10 mV, against the specification's
   ``pdngen`` cannot join the ring to them. Each VDD pad's TopMetal2 pin is
   extended to the VDD ring. Each VSS pad's TopMetal1 rail is extended under the
   VDD ring to the VSS ring and joined to it by a TopVia2 array, narrowed where a
-  core strap runs out to the outer ring.
+  core strap runs out to the outer ring. Each extension is cut into fingers at
+  most 24 um wide and 6 um apart, each VSS finger with its own TopVia2 array,
+  since a top-metal shape wider than 30 um both ways needs slits (the kit's
+  rule Slt.c). Finger edges and array centres are put on the kit's 5 nm
+  manufacturing grid; the rule deck marks any edge off it (the Offgrid
+  rules), and ``pad_straps.tcl`` stops on one.
 
 Signals use Metal2 to Metal5 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``);
 TopMetal1 and TopMetal2 carry only supplies.

@@ -301,7 +301,7 @@ Hand-off files
 --------------
 
 The pinout and the BSDL are generated and committed. ``make pinout`` reads the
-routed database (run rel10) and the RTL, and ``make bsdl`` reads
+routed database (run pass11) and the RTL, and ``make bsdl`` reads
 the RTL's boundary-register order, the TAP's instruction codes and IDCODE, and
 the pinout. ``make bsdl-check`` regenerates the BSDL and compares it with the
 committed one, has UrJTAG parse it (Debian package urjtag), and compares its
@@ -315,11 +315,11 @@ two swapped cells, a wrong control cell, a syntax error and missing files.
 
    * - Run
      - Result
-   * - ``make pinout`` on run rel10
+   * - ``make pinout`` on run pass11
      - 72 pads, 52 signal and 20 supply
    * - ``make bsdl``
      - 72 boundary cells, 72 pins
-   * - ``make bsdl-check`` against the EXTEST simulation of run rel10's routed netlist
+   * - ``make bsdl-check`` against the EXTEST simulation of run pass11's routed netlist
      - pass, 72 cells agree
    * - ``make bsdl-check-test``
      - 6 of 6 cases as expected
@@ -343,32 +343,31 @@ Known limits
   framer and mapper driving the bus.
 - No power-up order between VDD and IOVDD has been analysed.
 
-Release 1.0 figures
--------------------
+Figures of run pass11
+---------------------
 
-These figures come from the release run rel10, which is ``make signoff`` on
-a clean checkout of the release commit a3b7e23 (runs/rel10.rst).
+These figures come from run pass11, the layout of commit 43e4ece with the
+pad straps of f0663f7 put on the kit's grid, and its ``make signoff``
+(runs/pass11.rst). No release has been named on it; release 1.0's figures
+are in runs/rel10.rst.
 
 Sign-off
 ~~~~~~~~
 
-Sign-off gives ``SIGNOFF OPEN``, so the chip is not signed off. Two items stay
-open, and nothing else fails.
-
-- The 28 output pads' board pins read 10,000.5 fF at the slow corner, against
-  the 10 pF at which the pad's tables end. The figure is the locked board load
-  of 9.75 pF plus the slow library's 0.2505 pF of pad pin, where the limit
-  takes the pad's own as 0.25 pF.
-- Sign-off's routing check counts the 52 signal ports' terminals on the bond
-  pads (TopMetal2) as wiring above Metal5. Every signal wire is on Metal2 to
-  Metal5, which ``make check-routing-layers`` checks in its place.
+Sign-off gives ``SIGNOFF OPEN``, so the chip is not signed off. One item
+stays open, and nothing else fails: sign-off's routing check counts the 52
+signal ports' terminals on the bond pads (TopMetal2) as wiring above Metal5.
+Every signal wire is on Metal2 to Metal5, which ``make
+check-routing-layers`` checks in its place. The output pads' board pins
+read 9,950 fF at the slow corner, within the 10 pF at which the pad's tables
+end.
 
 Pad timing
 ~~~~~~~~~~
 
 The table gives the worst slack at the signal pads in each mode, from ``make
 pad-timing`` on the run's sign-off output. Each pad's own figures are in
-runs/rel10_pad_timing.txt. Setup is given at the slow corner and hold at
+runs/pass11_pad_timing.txt. Setup is given at the slow corner and hold at
 the fast one, where each is smallest. Each entry is the slack, the pad and
 the clock of the path; irq and rst_n are held to a maximum delay with no
 clock.
@@ -383,30 +382,30 @@ clock.
      - Output setup, slow
      - Output hold, fast
    * - func
-     - +0.566 ns, egr_ready (clk_div2)
-     - +0.299 ns, ing_v1 (ing_clk)
-     - +2.077 ns, irq (maximum delay)
-     - +0.060 ns, egr_valid (egr_clk)
+     - +0.770 ns, egr_ready (clk_div2)
+     - +0.329 ns, ing_data[5] (ing_clk)
+     - +2.123 ns, irq (maximum delay)
+     - +0.153 ns, egr_valid (egr_clk)
    * - shift
-     - +17.351 ns, ing_data[1] (ing_clk)
-     - +0.328 ns, tms (tck)
-     - +2.554 ns, tdo (tck)
-     - +2.358 ns, egr_clk (clk)
+     - +17.404 ns, ing_spe (ing_clk)
+     - +0.441 ns, ring_din (ring_clk)
+     - +4.158 ns, tdo (tck)
+     - +2.345 ns, egr_clk (clk)
    * - capture
-     - +1.467 ns, ing_data[1] (ing_clk)
-     - +0.299 ns, ing_v1 (ing_clk)
-     - +0.206 ns, egr_tag[4] (clk)
-     - +3.025 ns, egr_valid (clk)
+     - +1.578 ns, ing_spe (ing_clk)
+     - +0.329 ns, ing_data[5] (ing_clk)
+     - +0.096 ns, egr_data[7] (clk)
+     - +2.924 ns, egr_data[6] (clk)
    * - bist
-     - +0.566 ns, egr_ready (clk_div2)
-     - +0.299 ns, ing_v1 (ing_clk)
-     - +2.077 ns, irq (maximum delay)
-     - +0.060 ns, egr_valid (egr_clk)
+     - +0.770 ns, egr_ready (clk_div2)
+     - +0.329 ns, ing_data[5] (ing_clk)
+     - +2.123 ns, irq (maximum delay)
+     - +0.153 ns, egr_valid (egr_clk)
    * - bscan
-     - +5.552 ns, rst_n (maximum delay)
-     - +0.078 ns, ing_data[1] (tck)
-     - +2.394 ns, ring_dout (tck)
-     - +27.977 ns, egr_data[2] (tck)
+     - +6.230 ns, rst_n (maximum delay)
+     - +0.122 ns, ing_v1 (tck)
+     - +2.468 ns, ring_dout (tck)
+     - +28.175 ns, tdo (tck)
 
 A pad with no path of a kind in a mode is marked 'untimed' in the per-pad
 list and left out of the table: scan_en and test_mode in every mode, since
@@ -414,17 +413,18 @@ case analysis holds them; egr_clk outside shift, since it is the clock that
 the egress outputs are timed against; the hold of rst_n and trst_n, which are
 held to a maximum delay only, and rst_n altogether in shift; the hold of irq
 outside shift and bscan; and in capture the hold of egr_data[8] and
-egr_data[6], the scan outputs of the ing_clk and ring_clk chains.
+egr_data[5], the scan outputs of the ing_clk and ring_clk chains.
 
 Power and supply currents
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check reads 125.1 mW on the workload run (test=workload,
-mode func) at the typical corner, 1.20 V and 25 C: 114.4 mW in the core and
-10.75 mW in the 72 pad cells. Of the pads' figure, 9.50 mW is the outputs
-switching their board loads, 5.60 mW of it at egr_clk alone. SRAM power
-(8.20 mW) comes from the kit's typical Liberty of the SRAMs, so it and every
-current below that includes it are estimates.
+Sign-off's power check reads 155.3 mW in the full-load window of the
+workload run (test=workload, mode func, 8,498,679 to 8,748,679 ns, once
+every member writes and the egress sends) at the typical corner, 1.20 V and
+25 C: 131.2 mW in the core and 24.1 mW in the 72 pad cells. Of the pads'
+figure, 21.2 mW is the outputs switching their board loads, 6.31 mW at
+egr_clk alone. SRAM power (10.1 mW) comes from the kit's typical Liberty of
+the SRAMs, so it and every current below that includes it are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +434,21 @@ current below that includes it are estimates.
      - Current
      - Source
    * - VDD, 1.20 V
-     - 95.3 mA at the workload; 119 mA at 1.25 times
-     - the core's 114.4 mW over 1.20 V; at 1.25 times, the sum of the six
-       VDD pads' currents from ``make check-supply-em``: north2 39.2,
-       north1 30.8, south1 21.1, south2 19.3, east1 7.6, west1 1.1 mA
+     - 109 mA at full load; 137 mA at 1.25 times
+     - the core's 131.2 mW over 1.20 V; at 1.25 times, the sum of the six
+       VDD pads' currents from ``make check-supply-em``: north2 44.1,
+       north1 35.1, south1 24.3, south2 22.0, east1 9.6, west1 1.4 mA
    * - IOVDD, 3.3 V
-     - 3.3 mA at the workload; 22 mA at most
-     - at the workload, the pads' 10.75 mW over 3.3 V, taken as if all of it
+     - 7.3 mA at full load; 22 mA at most
+     - at full load, the pads' 24.1 mW over 3.3 V, taken as if all of it
        came from IOVDD (an upper bound). The most is a calculation, not a
        run: the 24 egress outputs each toggling on every egr_clk cycle
        (51.5 MHz) into the 10 pF board and pad load at 3.3 V, 2.80 mW each,
        and egr_clk itself at 5.61 mW, 72.9 mW in all
 
 The workload keeps tck, and so the boundary register, still. The memory-BIST
-window draws 119.7 mW, less than the workload, with a drop of 0.759% against
-the workload's 0.749% (``make ir-bist``, runs/rel10.rst).
+window draws 132.4 mW, less than the full-load window's 155.3 mW, with a
+drop of 0.813% against 0.840% (``make ir-bist``, runs/pass11.rst).
 
 Boundary scan
 ~~~~~~~~~~~~~
@@ -460,5 +460,5 @@ pad to high impedance, and each input pad captured. ``make bsdl-check``
 passes: the committed BSDL matches a fresh one, UrJTAG parses it, and its 72
 cells agree one by one with the order that the simulation found. Sign-off
 times bscan mode with tck at 50 ns, inputs 20 ns and outputs 10 ns before its
-edge; the worst slack is +0.078 ns hold from ing_data[1] into its boundary
-cell at the fast corner (Pad timing above).
+edge; the worst slack is +0.122 ns hold from ing_v1 into its boundary cell
+at the fast corner (Pad timing above).

@@ -339,3 +339,33 @@ ir-bist``, 9,793 to 10,777 us of the zero_lag run) drew 119.7 mW, with
 sign-off's ir at 0.759%. SRAM power rests on the kit's typical Liberty
 (estimate). Excerpts, written by scripts/write_excerpts.sh, are in
 runs/rel10_power.txt.
+
+Results on run pass11
+---------------------
+
+Run pass11 (``make signoff`` on a clean clone of commit 43e4ece, with the
+pad straps put on the kit's grid before report and GDS; runs/pass11.rst)
+takes its activity from the workload run's full-load window, 8,498,679 to
+8,748,679 ns, where every member writes and the egress sends: 155.3 mW at
+the typical corner, against 125.1 mW over the whole run in rel10. ``make
+check-supply-em`` checked 1,969,828 grid segments and vias and 918,948
+cell-pin pieces and passes:
+
+=====================  ===============  ==========  =======================================
+Net and kind           Pieces checked   Over        Worst at 1.25 times
+=====================  ===============  ==========  =======================================
+VSS Metal1 rails       829,940          0           66.2%
+VDD Metal1 rails       906,574          0           64.5%
+Cell-pin pieces        918,948          0           VSS 86.2%, in a sg13g2_buf_16 (not judged)
+Worst other layer      (all)            0           VSS TopVia1 45.2%, VSS Metal5 34.7%
+Supply pads            12               0           8.7%, pad_vdd_north2
+=====================  ===============  ==========  =======================================
+
+Per-rail drop at 1.25 times the full-load power is 12.60 mV (1.050%) on VDD
+and 11.10 mV (0.925%) on VSS; sign-off's own ir check reads 0.840% (VDD)
+and 0.74% (VSS). The BIST window (``make ir-bist``, 11,141,877
+to 12,125,976 ns of the zero_lag run, all 13 SRAMs) drew 132.4 mW, with
+12.20 mV (1.017%) on VDD and 10.91 mV (0.909%) on VSS at 1.25 times and
+sign-off's ir at 0.813%. SRAM power rests on the kit's typical Liberty
+(estimate). Excerpts, written by scripts/write_excerpts.sh, are in
+runs/pass11_power.txt.

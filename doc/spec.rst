@@ -11,10 +11,11 @@ IHP SG13G2, with about 31,000 standard cells, 13 kit SRAMs and 72 pads, and
 runs its core at 103 MHz. What is seen at the pins and registers is given in
 the interface note (doc/interface.rst); this note gives the design behind it.
 
-This note describes release 1.0 of the design. Since release 1.0 the output
-pads are timed into 9.7 pF of board, where 1.0 used 9.75 pF
-(doc/integration.rst); release 1.0.1, which is to carry that change, is not
-made (runs/rel101.rst).
+This note describes the design at this revision, whose layout is run
+pass11 (runs/pass11.rst). Release 1.0 (runs/rel10.rst) is the last named
+release; since it, six faults of its RTL have been mended
+(doc/verification.rst) and the output pads are timed into 9.7 pF of board,
+where 1.0 used 9.75 pF (doc/integration.rst).
 
 Data rates
 ----------

@@ -16,3 +16,4 @@ rel10,a3b7e23,sign-off (make signoff on a clean clone of release 1.0; one piece;
 rel101,e0325cc,sign-off (make signoff: clean clone of bbba6da to the ECO; resumed at the ECO with e0325cc after GRT-0265; sign-off started again after an out-of-memory kill),,,,0,,,first release run of 1.0.1: FAILS; capture egress outputs miss the strobe (egr_tag[4] -0.251 ns; 5 of 27; clk_div2 gate on a long clk branch); one core pin 313 fF > 300; tck clock slew 209 ps > 150 at typical (5 pins); routing open on top_layer (tool) only; output pads at 9.7 pF pass; drc (extra rules on) not ended when recorded; lvs 27/27; extra-rules DRC run killed for memory
 pass10,dc510b4,detailed route (stopped),,,,,,,mended RTL without the tie merge: placement 1165538 um2 of cells; 53.47% against 53% (8;417 ties); stopped so that pass10b could run
 pass10b,f3aeb71,routed ECO and partial sign-off (make signoff stopped before the seal ring; slack clocks electrical parasitics power ir run alone),+0.260,0.00,+0.122,0,0,,mended RTL with shared ties: placement 1115707 um2 of cells; 52.79%; slack 99/99 (capture +0.096); clocks 120.0 ps; electrical 46/46; power 155.3 mW in the full-load window; IR 0.840%; supply EM 66.2% worst; drc lvs and the rest of sign-off not run
+pass11,43e4ece,sign-off (make signoff on a clean clone; pad straps put on the grid by scripts/patch_pad_straps_pass11.tcl of f0663f7 on the routed ECO database before report and GDS),+0.260,0.00,+0.122,0,0,1319010,SIGNOFF OPEN: 28 pass; open only routing top_layer (tool); capture +0.096; clocks 120.0 ps; power 155.3 mW in the full-load window; IR 0.840%; supply EM 66.2% worst; DRC no marker and LVS pass on the sealed GDS

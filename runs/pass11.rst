@@ -54,7 +54,11 @@ same 5,438,186 um of wire and 554,595 vias. Written as DEF, its routed base
 database (base/6_final.odb, before the ECO) is byte for byte the DEF of
 pass11's routed base database with the same patch applied (130,615,236 bytes
 each); the odb files themselves differ in their bytes, which was not traced.
-The clone's routed ECO had not ended when this record was written.
+The clone then ran the routed ECO (to 01:04): its eco/6_1_fill.odb, the
+database that report, GDS and sign-off read, written as DEF, is byte for
+byte the DEF of pass11's patched eco/6_1_fill.odb (131,001,252 bytes each).
+So a clean ``make`` of f0663f7 builds pass11's layout without the patch;
+its report, GDS, seal ring, fill and sign-off were not run on the clone.
 
 Flow
 ----

@@ -41,9 +41,10 @@ scripted stage added: `scripts/patch_pad_straps_pass11.tcl`, from commit
 f0663f7, put the pad straps of the routed ECO database on the kit's grid
 before report, GDS and sign-off, since 43e4ece's straps had edges off it.
 From f0663f7 on, the flow makes them on the grid at the floorplan, and the
-patch stays outside the build and CI. runs/pass11.rst keeps the record,
-including how far a clean layout of f0663f7 was compared with pass11, and
-runs/signoff.csv the run's figures. The core is 2,710 um square and the die
+patch stays outside the build and CI. A clean layout of f0663f7, run to
+the routed ECO, gave a database whose DEF is byte for byte pass11's patched
+one. runs/pass11.rst keeps the record and runs/signoff.csv the run's
+figures. The core is 2,710 um square and the die
 3,430 um square. No release has been named on this revision; release 1.0
 (commit a3b7e23, run rel10, runs/rel10.rst) is the last release.
 

@@ -66,7 +66,7 @@ signoff: $(GDS_SEALED)
 
 # The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, on
 # the sealed and filled GDS: sign-off's drc alone, from a copy of the sign-off
-# configuration with them on, over an hour on this die. Run it with nothing
+# configuration with them on, over 2.5 hours on this die. Run it with nothing
 # else: with the extra rules a check of this die takes over 20 GB.
 DRC_EXTRA_CONFIG := build/signoff/$(TOP)_drc_extra.toml
 

@@ -122,8 +122,9 @@ copies a run's power, margin and pad-timing excerpts into runs/, and `make
 model` runs the Murphi models. `make drc-extra` runs sign-off's drc alone
 with the kit's extra rules on (from a copy of the sign-off configuration
 that it writes to build/signoff), which a sign-off leaves out above 10,000
-cells; it takes over 2.5 hours on this die (its front-end part had not ended after 2 h 20 min with 6 jobs on pass10b) and over 20 GB, so it runs with
-nothing beside it, and writes build/signoff/drc_extra.
+cells; it takes over 2.5 hours on this die (its front-end part had not
+ended after 2 h 20 min with 6 jobs on pass10b) and over 20 GB, so it runs
+with nothing beside it, and writes build/signoff/drc_extra.
 
 Tools needed, all installed on the project's machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts

@@ -374,10 +374,9 @@ Registers
    * - 0x0200 + g
      - GROUP_STATUS
      - RO
-     - 31 running (the group has a writing member); 24:16 bound member, 0
-       while the group is not running; 10:0 read pointer, kept when the group
-       stops running. The register reads 0 after rst_n and after a
-       GROUP_CONFIG write until the group runs.
+     - 31 running (the group has a writing member); 24:16 bound member;
+       10:0 read pointer. The register reads 0 while the group is not
+       running.
    * - 0x1000 + m
      - MEMBER_CONFIG
      - RW

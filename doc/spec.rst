@@ -62,7 +62,9 @@ bytes, which leaves 12 of the 192, about 60 us. In general a row must be read
 within one member's L words (0.94 ms for VC-12, 0.96 ms for VT1.5) less the
 spread between the group's least- and most-delayed writing members. At full
 load without a stall a row is read within a few microseconds of becoming
-readable.
+readable. A row that completes while its group is held for a bound search
+becomes readable up to three rounds later (11 us for VC-12, 14 us for VT1.5,
+see Delay scan), which leaves 29 us and 46 us.
 
 A stall of egr_ready holds back every row that becomes readable during it.
 When ready returns, such a row waits at most until the four rows in the
@@ -148,9 +150,12 @@ is pointer hunt, disabled, for every member.
    * - 16:6
      - SH2
      - hunt: the last 11 K4 bit 2 values; aligned: received MFI (16:12) and SQ (11:6)
-   * - 5:0
+   * - 5:2
      -
      - 0
+   * - 1:0
+     - MT
+     - aligned: the 16 ms third (0 to 2, multiframe 10, 42 or 74 of the member's stream) of the K4 that completed the MFI
 
 A group entry holds the bound member (bits 8:0) and its valid bit (9) as last
 committed, and a dirty bit (10) that a member register write sets when it
@@ -264,15 +269,15 @@ port is free:
   complete when its bound write is in the bank.
 
 A member's stored MFI changes at the fold of the K4 in its multiframe 10, 42
-or 74. Pass 1 keeps, with the least-delayed member's MFI, the third of the 96
-multiframes in which that member's MFI last changed, and the MFI check takes
-the same from each member's present position. The member's MFI must equal the
-least-delayed member's when both last changed in the same third, be one higher
-when the member's third is the next one, and one lower when it is the one
-before. Within 16 VC bytes after its K4 the fold may not have been written
-yet, so the value one lower is also accepted for a resolved member that
-close to its own K4, and one higher when the least-delayed member was that
-close to its K4 when pass 1 read it.
+or 74, and the same fold writes MT, the third of the 96 multiframes of that
+K4. Pass 1 keeps the least-delayed member's MFI and MT. The member's MFI must
+equal the least-delayed member's when both MTs are the same third, be one
+higher when the member's MT is the next third, and one lower when it is the
+one before. A member that is not yet resolved is judged with the third it
+would take. MFI and MT always change together, so the check holds at every
+moment, whether or not the fold of a K4 just passed has been written, and a
+member that never meets the rule is never taken as in range. When a member
+is resolved, its MT moves by the thirds taken off its delay.
 
 A member whose OOR, W or third must change is queued for an engine update, and
 the scan issues no reads while that queue is not empty. A group with no
@@ -282,14 +287,17 @@ restart when any member's W changed, the group entry was dirty, or the bound
 member differs from the stored one. The read pointer is the least-delayed
 member's present word plus one.
 
-A pass that sees a justification entry, or any pending correction, may have
-compared delays taken on both sides of a step, so it is repeated without a
-commit (a changed W is kept as the group entry's dirty bit).
+A pass that sees a justification entry, or any pending correction, up to the
+cycle in which its commit is taken, may have compared delays taken on both
+sides of a step. Without a changed W it is repeated without a commit, and
+with one it marks the group entry dirty, so that the next pass restarts the
+group. A justification that comes after the commit is taken is left to the
+bound search below.
 
 A justification can change the bound member at once, so the scan is too slow
-to follow it. When a writing member justifies, its group is held (no row
-requests) and a bound search watches the group's bytes at S5 for one whole
-round, from one round boundary to the next. A writing member whose delay is
+to follow it. When a writing member justifies, its group is held and a bound
+search watches the group's bytes at S5 for one whole round, from one round
+boundary to the next. A writing member whose delay is
 at or above the candidate's becomes the candidate, which gives the most
 delayed member and, on equal delay, the one later in bus order. The
 least-delayed member is kept as well. The engine then reads the group entry,
@@ -297,12 +305,28 @@ and if the group is running with another bound member, it writes the new one
 there and commits a restart with the least-delayed member's next whole word,
 so the next scan commit agrees. The hold ends with that operation.
 
+A hold never stops a group's complete rows. A justification moves one
+member's delay by one byte, so the bound member can only change to a member
+whose word completes at most one round after the held bound member's. While
+a group is held, the tracker keeps each row that the bound write completes
+for three round boundaries, or until the hold ends, before the row can be
+requested. Rows complete at least eight rounds apart, so one row at a time
+waits. A row is therefore read at most three rounds (11 us for VC-12, 14 us
+for VT1.5) later than without the hold, however long the hold lasts.
+
 One group is searched at a time. Groups that justify while another is searched
 stay held and are searched in turn, each starting at the round boundary where
 the previous one ends. A second justification in the group being searched
 starts its search again, and one that comes during the engine operation gets
 another search. With justifications in k groups in one V3 round, the last is
 held for about k + 1 rounds (3.6 us each for VC-12, 4.8 us for VT1.5).
+
+A fold, scan update or member register write that starts or stops a member's
+writes also makes the search of its group stale. Four cycles after that
+write, when the search's byte reads see it, a search of that group starts
+again at the next round boundary, and a result that the engine has not yet
+taken is dropped and searched again. A result already taken is followed by
+the scan commit of the same pass.
 
 A visit reads every member twice, 504 reads for VC-12 and 672 for VT1.5. The
 datapath's load does not depend on how many members are enabled, because the
@@ -391,7 +415,7 @@ sits inside the loop.
 Group registers
 ~~~~~~~~~~~~~~~
 
-Each group has its own registers in the tracker, 51 flip-flops a group.
+Each group has its own registers in the tracker, 54 flip-flops a group.
 
 .. list-table::
    :header-rows: 1
@@ -417,13 +441,19 @@ Each group has its own registers in the tracker, 51 flip-flops a group.
    * - generation
      - 1
      - inverted at every restart
+   * - young, young_age
+     - 1, 2
+     - a row completed while the group is held, and the round boundaries since
 
 The bound member's written position is kept as its distance from the read
 pointer, so it is ``read_pointer + unread_rows``. While the position is known
 (written_valid), the group is ready when it is enabled, running and has an
 unread row, which is the plan's rule of a pointer that differs from the written
 position. A row's last member takes one unread row, and every bound-write
-completion adds one, saturating at 63.
+completion adds one, saturating at 63. While the group is held for a bound
+search (``group_hold``), a completion sets young instead, and the row is added
+at the third ``round_tick`` after it or when the hold ends. The next
+completion, at least eight rounds later, adds a young row at once.
 
 A bound write carries the group's generation bit as the stager read it
 with the bound member, and a completion counts for the group only while that
@@ -471,7 +501,9 @@ The events of one cycle for one group are taken in this order.
    * - row's last member
      - read pointer one on, modulo the lap; one unread row less
    * - bound-write completion, position known
-     - one unread row more, if of the group's generation
+     - one unread row more, if of the group's generation; while held, a young row
+   * - third round boundary of a young row, or the hold's end
+     - one unread row more
 
 A restart or configuration write that hits the group whose row is being read
 cancels that row's advance (row_cancelled), so the new pointer stands. The
@@ -981,6 +1013,9 @@ Demapper and stager
    * - scan_commit, scan_group, scan_running, scan_bound, scan_restart, scan_read_pointer
      - slot_demapper to group_tracker
      - the delay scan's result for one group; restart sets the read pointer and forgets the written position
+   * - group_hold, round_tick
+     - slot_demapper to group_tracker
+     - the groups waiting for a bound search, one bit a group, and a pulse at every bus round boundary
 
 Read side
 ~~~~~~~~~

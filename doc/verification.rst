@@ -636,27 +636,15 @@ Not covered
   other memory, read or failing index is checked through the pins.
 - Scan modes are left to the scan shift simulation.
 - PARITY_COUNT is not driven to saturation.
-- Bound searches run one at a time. When several groups justify in one V3
-  round the last is held about one round more per group (3.6 us in VC-12);
-  at the full 0.9 ms spread more than about four groups justifying together
-  could have a row overwritten before it is read. The bench justifies at most
-  two groups in one round.
 - The tracker's one generation bit assumes no bound write in flight across
   two restarts of a group. A scan-commit restart followed within the write
   latency by a bound-search restart could break that. The bench never
   produces a stale write, so the generation survivor above stays.
-- A scan commit that makes a member writing partway through a bound search,
-  after the search has passed that member's byte, could let the search pick
-  a less delayed bound. This was found by reasoning and is not run.
-- The MFI range check allows 16 VC bytes after a member's own or the
-  least-delayed member's MFI K4, so a wrong member can be judged in range at
-  a scan visit in that slack (57 to 77 us in each 16 ms) and out of range
-  again at the next visit.
+- A member that starts or stops writing while its group's bound search runs,
+  which makes the search start again, is not run.
 - A member resolved in pass 2 below the least delay becomes the least only
   at the next visit. For that visit the other members' out-of-range checks
   and the restart read pointer use pass 1's least.
-- A scan pass that sees a justification and also a changed entry still
-  commits the bound it found.
 - The group register check in traffic catches a read that meets a row grant
   by chance, about one access in a hundred. On the RTL before its mend the
   GROUP_CONFIG reads caught it, and the refused member writes and region

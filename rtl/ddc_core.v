@@ -107,6 +107,7 @@ module ddc_core #(
   wire        scan_restart;
   wire [10:0] scan_read_pointer;
   wire [GROUPS-1:0] group_hold;
+  wire              round_tick;
   wire        mreg_req;
   wire        mreg_write;
   wire [8:0]  mreg_member;
@@ -153,6 +154,7 @@ module ddc_core #(
     .scan_restart(scan_restart),
     .scan_read_pointer(scan_read_pointer),
     .group_hold(group_hold),
+    .round_tick(round_tick),
     .mreg_req(mreg_req),
     .mreg_write(mreg_write),
     .mreg_member(mreg_member),
@@ -313,6 +315,7 @@ module ddc_core #(
     .scan_restart(scan_restart),
     .scan_read_pointer(scan_read_pointer),
     .group_hold(group_hold),
+    .round_tick(round_tick),
     .wr_done(wr_done),
     .wr_done_group(wr_done_group),
     .wr_done_position(wr_done_position),

@@ -19,7 +19,8 @@ module group_tracker #(
   input  wire [8:0]  scan_bound,
   input  wire        scan_restart,
   input  wire [10:0] scan_read_pointer,
-  input  wire [GROUPS-1:0] group_hold,   // bound search under way
+  input  wire [GROUPS-1:0] group_hold,   // bound search wanted
+  input  wire        round_tick,           // bus round boundary
 
   input  wire        wr_done,
   input  wire [5:0]  wr_done_group,
@@ -194,6 +195,8 @@ module group_tracker #(
       reg [8:0]  bound_member;
       reg        running;
       reg        generation;   // flips at every restart
+      reg        young;        // row completed while held
+      reg [1:0]  young_age;    // bus rounds since
 
       wire config_hit  = config_seen & config_select[g];
       wire scan_hit    = scan_seen & scan_select[g];
@@ -207,13 +210,24 @@ module group_tracker #(
       wire advance     = advancing & ~row_cancelled;
       wire row_added   = bound_write & written_valid & ~(&unread_rows);
 
+      // While a bound search is wanted the bound member may be about to change
+      // by one byte of delay, so a row that its write completes waits three
+      // bus rounds, or until the search ends, before it can be read. Rows
+      // complete at least eight rounds apart, so one is young at a time.
+      wire held        = group_hold[g];
+      wire young_ripe  = young & (~held | (&young_age));
+      wire young_new   = row_added & held;
+      wire row_ready   = row_added & ~held;
+      wire promote     = (young_ripe | (young & young_new)) & ~(&unread_rows[5:1]);
+      wire arm_young   = bound_write & ~written_valid & ~written_follow & ~arm_match & arm_row & held;
+
       // A choice is made only with the engine idle or at a row's last
       // member, so the granted group of an active row is counted with that
       // row already taken, and row_last stays out of the request logic.
       wire in_row    = grant_onehot[g] & row_active;
       wire rows_left = in_row ? (|unread_rows[5:1]) : (|unread_rows);
 
-      assign request[g]    = enable & running & written_valid & rows_left & ~config_hit & ~restart_hit & ~group_hold[g];
+      assign request[g]    = enable & running & written_valid & rows_left & ~config_hit & ~restart_hit;
       assign cancel_hit[g] = grant_onehot[g] & (config_hit | restart_hit);
 
       always @(posedge clk or negedge rst_n) begin
@@ -270,13 +284,28 @@ module group_tracker #(
             written_valid <= 1'b1;
           end else if (arm_row) begin
             written_valid <= 1'b1;
-            unread_rows <= 6'd1;
+            unread_rows <= held ? 6'd0 : 6'd1;
           end
         end else begin
           if (advance)
             read_pointer <= advanced_pointer;
-          if (row_added != advance)
-            unread_rows <= unread_rows + (advance ? 6'h3f : 6'h01);
+          unread_rows <= unread_rows + {5'd0, row_ready} + {5'd0, promote} - {5'd0, advance};
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          young <= 1'b0;
+          young_age <= 2'd0;
+        end else if (config_hit || restart_hit || (egress_reset && written_valid)) begin
+          young <= 1'b0;
+        end else if (young_new || arm_young) begin
+          young <= 1'b1;
+          young_age <= 2'd0;
+        end else if (young_ripe) begin
+          young <= 1'b0;
+        end else if (young && round_tick && !(&young_age)) begin
+          young_age <= young_age + 2'd1;
         end
       end
 

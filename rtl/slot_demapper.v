@@ -30,6 +30,7 @@ module slot_demapper #(
   output reg         scan_restart,
   output reg  [10:0] scan_read_pointer,
   output wire [GROUPS-1:0] group_hold,
+  output reg         round_tick,
   input  wire        mreg_req,
   input  wire        mreg_write,
   input  wire [8:0]  mreg_member,
@@ -61,6 +62,7 @@ module slot_demapper #(
   localparam E_DB = 28;
   localparam E_SH1 = 17;
   localparam E_SH2 = 6;
+  localparam E_MT = 0;
 
   localparam [63:0] M_CONFIG = 64'h1fff << E_PSQ;
   localparam [63:0] M_ST = 64'h3 << E_ST;
@@ -73,8 +75,9 @@ module slot_demapper #(
   localparam [63:0] M_DM = 64'h7f << E_DM;
   localparam [63:0] M_DB = 64'hff << E_DB;
   localparam [63:0] M_SH = 64'h3fffff << E_SH2;
+  localparam [63:0] M_MT = 64'h3 << E_MT;
   localparam [63:0] M_ALARMS = M_ST | M_LOM | M_SQM | M_OOR | M_MISS | M_ERR;
-  localparam [63:0] M_STATE = M_ALARMS | M_DM | M_DB | M_SH;
+  localparam [63:0] M_STATE = M_ALARMS | M_DM | M_DB | M_SH | M_MT;
 
   // group entries sit above the members, at 448 + group
   localparam G_DIRTY = 10;
@@ -165,12 +168,10 @@ module slot_demapper #(
   endfunction
 
   // MFI CHECK
-  // A member's stored MFI changes when the K4 of its multiframe 10, 42 or 74
-  // is folded. Within MFI_SLACK VC bytes of that K4 the fold may not have
-  // been written yet, so the value before is taken as well. The slack covers
-  // the fold pointer and engine after a round of K4 bytes of every member.
-  localparam [7:0] MFI_SLACK = 8'd16;
-
+  // A member's MFI is stored with the 16 ms third (multiframe 10, 42 or 74 of
+  // its stream) whose K4 completed it. Both change in one fold, so comparing
+  // MFIs through their stored thirds holds at every moment, whenever the
+  // folds are written.
   function [1:0] third_sum;
     input [1:0] a;
     input [1:0] b;
@@ -181,48 +182,22 @@ module slot_demapper #(
     end
   endfunction
 
-  // {near, third of the last MFI update} of a stream position
-  function [2:0] mfi_phase;
-    input [6:0] multiframe;
-    input [7:0] byte_number;
-    input [1:0] thirds;
-    input       settled;
-    input [7:0] k4;
-    input [7:0] cycle;
-    reg   [6:0] k4_multiframe;
-    reg   [7:0] after;
-    reg   [1:0] third;
-    reg         near;
-    begin
-      if (byte_number >= k4)
-        k4_multiframe = multiframe;
-      else
-        k4_multiframe = (multiframe == 7'd0) ? 7'd95 : multiframe - 7'd1;
-      after = slot_diff(byte_number, k4, cycle);
-      third = (k4_multiframe >= 7'd74) ? 2'd2 : (k4_multiframe >= 7'd42) ? 2'd1 : (k4_multiframe >= 7'd10) ? 2'd0 : 2'd2;
-      near = settled && (k4_multiframe == 7'd10 || k4_multiframe == 7'd42 || k4_multiframe == 7'd74) && after < MFI_SLACK;
-      mfi_phase = {near, third_sum(third, thirds)};
-    end
-  endfunction
-
   // The MFI must follow the least-delayed member's by the MFI updates
-  // between their positions, or by one less (near) or one more (least near).
+  // between their thirds.
   function mfi_wrong;
     input [4:0] mfi;
-    input [2:0] phase;
+    input [1:0] third;
     input [4:0] least;
-    input [2:0] least_phase;
+    input [1:0] least_third;
     reg   [4:0] updates;
-    reg   [4:0] step;
     begin
-      if (phase[1:0] == least_phase[1:0])
+      if (third == least_third)
         updates = 5'd0;
-      else if (phase[1:0] == third_sum(least_phase[1:0], 2'd1))
+      else if (third == third_sum(least_third, 2'd1))
         updates = 5'd1;
       else
         updates = 5'd31;
-      step = mfi - least - updates;
-      mfi_wrong = !(step == 5'd0 || (phase[2] && step == 5'd31) || (least_phase[2] && step == 5'd1));
+      mfi_wrong = mfi - least - updates != 5'd0;
     end
   endfunction
 
@@ -795,13 +770,15 @@ module slot_demapper #(
   reg  [2:0] sc_state;
   reg  [5:0] sc_group;
   reg        sc_bad;
+  wire       sc_justified;             // seen in the pass or in this cycle
+  wire       sc_repeat;
   reg        sc_changed;
   reg        sc_free_used;
   reg        least_valid;
   reg  [6:0] least_dm;
   reg  [7:0] least_db;
   reg  [4:0] least_mfi;
-  reg  [2:0] least_phase;
+  reg  [1:0] least_third;
   reg        bound_valid;
   reg  [8:0] bound_member;
   reg  [14:0] bound_key;
@@ -860,6 +837,7 @@ module slot_demapper #(
   wire [7:0]  e_db = eng_entry[E_DB +: 8];
   wire [10:0] e_sh1 = eng_entry[E_SH1 +: 11];
   wire [10:0] e_sh2 = eng_entry[E_SH2 +: 11];
+  wire [1:0]  e_mt = eng_entry[E_MT +: 2];
 
   wire v5_queued = v5_count != 4'd0;
   wire pick_v5 = run_ok && (v5_queued || v5_here);
@@ -867,7 +845,7 @@ module slot_demapper #(
   wire pick_mreg = !pick_v5 && !pick_bound && mr_pending && ctl != CTL_CLEAR;
   wire pick_fold = !pick_v5 && !pick_bound && !pick_mreg && run_ok && fold_valid;
   wire pick_supd = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && run_ok && uq_count != 4'd0;
-  wire pick_scan = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && !pick_supd && run_ok && sc_state == SC_REQ;
+  wire pick_scan = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && !pick_supd && run_ok && sc_state == SC_REQ && !sc_repeat;
   wire eng_idle = eng_state == ES_IDLE;
   wire eng_abort = flush && eng_op != OP_MRD && eng_op != OP_MWR;
 
@@ -909,8 +887,8 @@ module slot_demapper #(
   wire       c3_neg = c2_dmd >= 7'd48;
   wire [8:0] c3_lin = (c2_dmd == 7'd0) ? {1'b0, c1_dbd} : {1'b0, c1_dbd} + {1'b0, vc_bytes};
   wire       c3_over = !c3_neg && (c2_dmd >= 7'd2 || c3_lin > delay_range);
-  wire [2:0] c3_phase = mfi_phase(c2_mfm, c2_b, c2_thirds_taken, e_st == ST_ALIGNED, k4_byte, vc_bytes);
-  wire       c3_mfi_bad = mfi_wrong(e_sh2[10:6], c3_phase, least_mfi, least_phase);
+  wire [1:0] c3_third = third_sum(e_mt, c2_thirds_taken);
+  wire       c3_mfi_bad = mfi_wrong(e_sh2[10:6], c3_third, least_mfi, least_third);
   wire       c3_oor_now = c3_aligned && least_valid && (c3_over || c3_mfi_bad);
 
   always @(posedge clk) begin
@@ -931,6 +909,7 @@ module slot_demapper #(
   reg  [6:0]  f_dm;
   reg  [10:0] f_sh1;
   reg  [10:0] f_sh2;
+  reg  [1:0]  f_mt;
   reg         f_event_lom;
   reg         f_event_sqm;
   reg  [10:0] f_hist;
@@ -949,6 +928,7 @@ module slot_demapper #(
     f_dm = c1_dm;
     f_sh1 = e_sh1;
     f_sh2 = e_sh2;
+    f_mt = e_mt;
     f_event_lom = 1'b0;
     f_event_sqm = 1'b0;
     f_hist = {e_sh1[9:0], eng_k4_bits[1]};
@@ -973,6 +953,7 @@ module slot_demapper #(
           f_miss = 1'b0;
           f_err = 1'b0;
           f_sh1 = 11'd0;
+          f_mt = 2'd0;
           f_sqm = f_sh2[5:0] != e_psq;
           f_event_sqm = f_sqm;
         end
@@ -981,6 +962,7 @@ module slot_demapper #(
         f_err = f_err_now;
         if (f_frame == 5'd10) begin
           f_sh2 = f_sh1;
+          f_mt = c3_k[6:5];
           f_sqm = f_sh1[5:0] != e_psq;
           f_event_sqm = f_sqm && !e_sqm;
           f_err = 1'b0;
@@ -999,7 +981,7 @@ module slot_demapper #(
     end
   end
 
-  wire [63:0] fold_data = {e_en, e_grp, e_psq, f_st, f_lom, f_sqm, f_oor, e_w, f_miss, f_err, f_dm, c1_db, f_sh1, f_sh2, 6'd0};
+  wire [63:0] fold_data = {e_en, e_grp, e_psq, f_st, f_lom, f_sqm, f_oor, e_w, f_miss, f_err, f_dm, c1_db, f_sh1, f_sh2, 4'd0, f_mt};
 
   // CALC 4: member register
   wire        m_en = mr_en;
@@ -1014,14 +996,24 @@ module slot_demapper #(
                               : {e_en, 17'd0, e_grp, 2'd0, e_psq};
 
   // CALC 4: scan update and commit
-  wire [63:0] u_data = {13'd0, c2_resolve ? ST_ALIGNED : e_st, 1'b0, 1'b0, c3_oor, c3_writing, 2'd0, c2_resolve ? c2_dmres : e_dm, 36'd0};
-  wire [63:0] u_mask = M_ST | M_OOR | M_W | M_DM;
+  wire [1:0]  u_mt = c2_resolve ? third_sum(e_mt, c2_thirds_taken) : e_mt;
+  wire [63:0] u_data = {13'd0, c2_resolve ? ST_ALIGNED : e_st, 1'b0, 1'b0, c3_oor, c3_writing, 2'd0, c2_resolve ? c2_dmres : e_dm, 34'd0, u_mt};
+  wire [63:0] u_mask = M_ST | M_OOR | M_W | M_DM | M_MT;
   wire        g_dirty = eng_entry[G_DIRTY];
   wire        g_bv = eng_entry[G_BV];
   wire [8:0]  g_bound = eng_entry[8:0];
   wire        g_restart = sc_changed || g_dirty || bound_valid != g_bv || (bound_valid && bound_member != g_bound);
   wire        bound_switch = g_bv && bound_op_member != g_bound;
   wire        bound_op_done = eng_op == OP_BOUND && ((eng_state == ES_C4 && !bound_switch) || (eng_state == ES_WR && eng_grant));
+
+  // A fold, scan update or member write that starts or stops a member's
+  // writes is passed to the bound search of its group.
+  wire        e_writing = e_en && e_st == ST_ALIGNED && e_w && !e_sqm;
+  wire        f_writing = e_en && f_st == ST_ALIGNED && e_w && !f_sqm;
+  wire        u_writing = e_en && (c2_resolve || e_st == ST_ALIGNED) && c3_writing && !e_sqm;
+  wire        m_writing = e_writing && !m_reset && !m_drop;
+  reg         eng_writer_change;
+  reg  [5:0]  eng_writer_group;
 
   // ENGINE SEQUENCE
   reg eng_event_lom;
@@ -1036,6 +1028,7 @@ module slot_demapper #(
       eng_event_lom <= 1'b0;
       eng_event_sqm <= 1'b0;
       eng_event_oor <= 1'b0;
+      eng_writer_change <= 1'b0;
       scan_commit <= 1'b0;
     end else begin
       eng_event_lom <= 1'b0;
@@ -1045,6 +1038,7 @@ module slot_demapper #(
       if (eng_abort && !eng_idle) begin
         eng_state <= ES_IDLE;
         eng_second <= 1'b0;
+        eng_writer_change <= 1'b0;
       end else begin
         case (eng_state)
           ES_IDLE: begin
@@ -1065,8 +1059,8 @@ module slot_demapper #(
               eng_op <= OP_SUPD;
               eng_state <= ES_RD;
             end else if (pick_scan) begin
-              eng_op <= sc_bad ? OP_DIRTY : OP_COMMIT;
-              eng_state <= sc_bad ? ES_WR : ES_RD;
+              eng_op <= sc_justified ? OP_DIRTY : OP_COMMIT;
+              eng_state <= sc_justified ? ES_WR : ES_RD;
             end
           end
           ES_RD: begin
@@ -1080,6 +1074,10 @@ module slot_demapper #(
           ES_C2: eng_state <= ES_C3;
           ES_C3: eng_state <= ES_C4;
           ES_C4: begin
+            eng_writer_change <= (eng_op == OP_FOLD && f_writing != e_writing) ||
+                                 (eng_op == OP_SUPD && u_writing != e_writing) ||
+                                 (eng_op == OP_MWR && m_writing != e_writing);
+            eng_writer_group <= e_grp;
             case (eng_op)
               OP_MRD:
                 eng_state <= ES_IDLE;
@@ -1110,6 +1108,7 @@ module slot_demapper #(
             if (eng_grant) begin
               eng_state <= eng_second ? ES_WR : ES_IDLE;
               eng_second <= 1'b0;
+              eng_writer_change <= 1'b0;
             end
           end
         endcase
@@ -1258,6 +1257,7 @@ module slot_demapper #(
   reg  [6:0] sa_dm;
   reg  [7:0] sa_db;
   reg  [4:0] sa_mfi;
+  reg  [1:0] sa_mt;
 
   always @(posedge clk) begin
     sa_member <= sr_member[2];
@@ -1270,6 +1270,7 @@ module slot_demapper #(
     sa_dm <= ctx_dout[E_DM +: 7];
     sa_db <= ctx_dout[E_DB +: 8];
     sa_mfi <= ctx_dout[E_SH2 + 6 +: 5];
+    sa_mt <= ctx_dout[E_MT +: 2];
   end
 
   // SCAN SB: DIFFERENCE TO THE LEAST DELAY
@@ -1285,8 +1286,7 @@ module slot_demapper #(
   reg  [7:0] sb_dbd;
   reg  [6:0] sb_dm0;
   reg  [4:0] sb_mfi;
-  reg  [7:0] sb_b;
-  reg  [6:0] sb_mfm;
+  reg  [1:0] sb_mt;
 
   always @(posedge clk) begin
     sb_member <= sa_member;
@@ -1301,8 +1301,7 @@ module slot_demapper #(
     sb_dbd <= slot_diff(sa_db, least_db, vc_bytes);
     sb_dm0 <= mf_diff(sa_dm, least_dm, sa_db < least_db);
     sb_mfi <= sa_mfi;
-    sb_b <= slot_diff(r_slot, sa_db, vc_bytes);
-    sb_mfm <= mf_diff(r_mf, sa_dm, r_slot < sa_db);
+    sb_mt <= sa_mt;
   end
 
   // SCAN SC: NEAREST THIRD FOR UNRESOLVED MEMBERS
@@ -1318,7 +1317,7 @@ module slot_demapper #(
   reg  [7:0] sc_dbd;
   reg  [6:0] sc_dmd;
   reg  [4:0] sc_mfi;
-  reg  [2:0] sc_phase;
+  reg  [1:0] sc_third;
 
   wire [6:0] sb_near = (sb_dm0 >= 7'd80) ? sb_dm0 - 7'd80 : sb_dm0 + 7'd16;
   wire [1:0] sb_thirds = (sb_st != ST_UNRES) ? 2'd0 : (sb_near >= 7'd64) ? 2'd2 : (sb_near >= 7'd32) ? 2'd1 : 2'd0;
@@ -1336,7 +1335,7 @@ module slot_demapper #(
     sc_dbd <= sb_dbd;
     sc_dmd <= mf_less_thirds(sb_dm0, sb_thirds);
     sc_mfi <= sb_mfi;
-    sc_phase <= mfi_phase(sb_mfm, sb_b, sb_thirds, sb_st == ST_ALIGNED, k4_byte, vc_bytes);
+    sc_third <= third_sum(sb_mt, sb_thirds);
   end
 
   // SCAN SE: RANGE
@@ -1354,7 +1353,7 @@ module slot_demapper #(
   reg        se_over;
   reg        se_mfi_bad;
   reg  [4:0] se_mfi;
-  reg  [2:0] se_phase;
+  reg  [1:0] se_third;
 
   wire [8:0] sc_lin = (sc_dmd == 7'd0) ? {1'b0, sc_dbd} : {1'b0, sc_dbd} + {1'b0, vc_bytes};
 
@@ -1375,9 +1374,9 @@ module slot_demapper #(
     se_lin <= sc_lin;
     se_key <= {sc_order, sc_dbd};
     se_over <= sc_dmd < 7'd48 && (sc_dmd >= 7'd2 || sc_lin > delay_range);
-    se_mfi_bad <= mfi_wrong(sc_mfi, sc_phase, least_mfi, least_phase);
+    se_mfi_bad <= mfi_wrong(sc_mfi, sc_third, least_mfi, least_third);
     se_mfi <= sc_mfi;
-    se_phase <= sc_phase;
+    se_third <= sc_third;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -1422,6 +1421,11 @@ module slot_demapper #(
   assign     uq_push_data = {se_member, sd_free};
 
   // SCAN SEQUENCE
+  // A justification makes the pass's delays and bound stale up to the cycle
+  // the commit is taken. A pass without a changed entry is then repeated,
+  // one with changes marks its group dirty so that the next pass restarts it.
+  assign     sc_justified = sc_bad || justify_seen || any_j;
+  assign     sc_repeat = sc_justified && !sc_changed;
   wire       sc_next_group = sc_state == SC_WAIT && eng_scan_done && eng_op == OP_COMMIT;
 
   always @(posedge clk or negedge rst_n) begin
@@ -1449,7 +1453,7 @@ module slot_demapper #(
       dig_l <= 3'd0;
       dig_n <= 2'd0;
     end else begin
-      if ((justify_seen || any_j) && sc_state != SC_REQ && sc_state != SC_WAIT)
+      if ((justify_seen || any_j) && sc_state != SC_WAIT)
         sc_bad <= 1'b1;
 
       if (scan_grant) begin
@@ -1506,7 +1510,7 @@ module slot_demapper #(
         end
         SC_DRAIN: begin
           if (uq_count == 4'd0 && !(eng_op == OP_SUPD && !eng_idle)) begin
-            if (sc_bad && !sc_changed) begin
+            if (sc_repeat) begin
               sc_state <= SC_P1;
               sc_issued <= 1'b0;
               sc_bad <= 1'b0;
@@ -1517,8 +1521,14 @@ module slot_demapper #(
           end
         end
         SC_REQ: begin
-          if (eng_idle && pick_scan)
+          if (eng_idle && pick_scan) begin
             sc_state <= SC_WAIT;
+          end else if (sc_repeat) begin
+            sc_state <= SC_P1;
+            sc_issued <= 1'b0;
+            sc_bad <= 1'b0;
+            least_valid <= 1'b0;
+          end
         end
         default: begin
           if (eng_scan_done) begin
@@ -1537,18 +1547,23 @@ module slot_demapper #(
   always @(posedge clk) begin
     if (sd_least) begin
       least_mfi <= se_mfi;
-      least_phase <= se_phase;
+      least_third <= se_third;
     end
   end
 
   // BOUND SEARCH
-  // A justification of a writing member holds its group's rows until the
+  // A justification of a writing member makes its group wanted until the
   // bound member has been found again from the bytes of one whole round.
   // Within a round the most delayed byte comes last in position, and on equal
   // delay the later byte wins, which is the bound member's rule. A changed
   // bound restarts the group through the commit port and is written to the
   // group entry, so the next scan commit agrees. One group is searched at a
-  // time, the others stay held in search_wanted until their turn.
+  // time, the others wait in search_wanted. The tracker keeps a row that
+  // completes while its group is wanted for three rounds, which covers the
+  // one byte that a justification moves the bound, so the wait never holds
+  // rows that are already complete. A member that starts or stops writing
+  // during a search makes its result stale, so the search is run again, and
+  // a result not yet taken by the engine is dropped.
   localparam [1:0] SS_IDLE = 2'd0;
   localparam [1:0] SS_ARM = 2'd1;
   localparam [1:0] SS_RUN = 2'd2;
@@ -1582,13 +1597,36 @@ module slot_demapper #(
         search_next = pick[5:0];
   end
 
+  // A context write reaches the search's byte reads four cycles later, and
+  // ops are further apart than that, so one group register suffices.
+  reg  [3:0] writer_pipe;
+  reg  [5:0] writer_group;
+  wire       writer_changed = eng_grant && eng_state == ES_WR && eng_writer_change;
+  wire       writer_seen = writer_pipe[3];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      writer_pipe <= 4'd0;
+    else
+      writer_pipe <= {writer_pipe[2:0], writer_changed};
+  end
+
+  always @(posedge clk) begin
+    if (writer_changed)
+      writer_group <= eng_writer_group;
+  end
+
+  wire       bound_op_taken = (eng_op == OP_BOUND && !eng_idle) || (eng_idle && pick_bound);
+  wire       search_stale = writer_seen && search_state != SS_IDLE && writer_group == search_group;
+  wire       bound_op_stale = writer_seen && bound_op_valid && !bound_op_taken && writer_group == bound_op_group;
+
   wire       search_any = |search_free;
   wire       s5_justify = s5_valid && s5_kind[1] && s5_writing;
   wire       s5_round = s5_valid && s5_slot != search_slot;
   wire       search_again = s5_justify && search_state != SS_IDLE && s5_grp == search_group;
-  wire       search_end = search_state == SS_RUN && s5_round && !search_again;
+  wire       search_end = search_state == SS_RUN && s5_round && !search_again && !search_stale;
   wire       search_handover = search_end && !bound_op_valid;
-  wire       search_start = (search_state == SS_ARM && s5_round && !search_again) || (search_handover && search_any);
+  wire       search_start = (search_state == SS_ARM && s5_round && !search_again && !search_stale) || (search_handover && search_any);
   wire [5:0] search_target = search_end ? search_next : search_group;
   wire       search_hit = s5_valid && s5_kind != 2'b11 && s5_writing && s5_grp == search_target;
   wire       search_lags = !search_found || !delay_below(s5_dm, s5_db, search_dm, search_db);
@@ -1646,7 +1684,7 @@ module slot_demapper #(
           end
         end
       endcase
-      if (search_again)
+      if (search_again || search_stale)
         search_state <= SS_ARM;
 
       // candidate
@@ -1658,7 +1696,7 @@ module slot_demapper #(
       // result handed to the engine
       if (search_handover)
         bound_op_valid <= search_found;
-      else if (bound_op_done)
+      else if (bound_op_done || bound_op_stale)
         bound_op_valid <= 1'b0;
       if (search_handover)
         bound_op_again <= 1'b0;
@@ -1686,6 +1724,13 @@ module slot_demapper #(
   end
 
   assign group_hold = search_wanted;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      round_tick <= 1'b0;
+    else
+      round_tick <= s5_round;
+  end
 
   // READ POINTER AT RESTART
   // The least-delayed member's next whole word, computed all the time from

@@ -289,10 +289,13 @@ member's present word plus one.
 
 A pass that sees a justification entry, or any pending correction, up to the
 cycle in which its commit is taken, may have compared delays taken on both
-sides of a step. Without a changed W it is repeated without a commit, and
-with one it marks the group entry dirty, so that the next pass restarts the
-group. A justification that comes after the commit is taken is left to the
-bound search below.
+sides of a step. From then on it queues no update, and the updates that the
+engine has not yet taken are dropped, so a member at the edge of the range
+is not judged OOR from a least delay before its step and its own after it.
+If no update that the engine took changed a W, the pass is repeated without
+a commit. Otherwise it marks the group entry dirty, so that the next pass
+restarts the group. A justification that comes after the commit is taken is
+left to the bound search below.
 
 A justification can change the bound member at once, so the scan is too slow
 to follow it. When a writing member justifies, its group is held and a bound

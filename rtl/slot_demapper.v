@@ -734,6 +734,12 @@ module slot_demapper #(
   end
 
   // SCAN UPDATE QUEUE
+  // Updates wait here for the engine. Once the pass has seen a justification
+  // its comparisons may mix delays from both sides of a step, so the updates
+  // not yet taken are dropped and no more are queued. The pass is then
+  // repeated, or its group marked dirty if a taken update changed W.
+  wire       sc_justified;             // seen in the pass or in this cycle
+  wire       sc_repeat;
   reg  [9:0] uq [0:7];
   reg  [2:0] uq_wr;
   reg  [2:0] uq_rd;
@@ -748,7 +754,7 @@ module slot_demapper #(
       uq_wr <= 3'd0;
       uq_rd <= 3'd0;
       uq_count <= 4'd0;
-    end else if (scan_abort) begin
+    end else if (scan_abort || sc_justified) begin
       uq_wr <= 3'd0;
       uq_rd <= 3'd0;
       uq_count <= 4'd0;
@@ -770,8 +776,6 @@ module slot_demapper #(
   reg  [2:0] sc_state;
   reg  [5:0] sc_group;
   reg        sc_bad;
-  wire       sc_justified;             // seen in the pass or in this cycle
-  wire       sc_repeat;
   reg        sc_changed;
   reg        sc_free_used;
   reg        least_valid;
@@ -844,7 +848,7 @@ module slot_demapper #(
   wire pick_bound = !pick_v5 && run_ok && bound_op_valid;
   wire pick_mreg = !pick_v5 && !pick_bound && mr_pending && ctl != CTL_CLEAR;
   wire pick_fold = !pick_v5 && !pick_bound && !pick_mreg && run_ok && fold_valid;
-  wire pick_supd = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && run_ok && uq_count != 4'd0;
+  wire pick_supd = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && run_ok && uq_count != 4'd0 && !sc_justified;
   wire pick_scan = !pick_v5 && !pick_bound && !pick_mreg && !pick_fold && !pick_supd && run_ok && sc_state == SC_REQ && !sc_repeat;
   wire eng_idle = eng_state == ES_IDLE;
   wire eng_abort = flush && eng_op != OP_MRD && eng_op != OP_MWR;
@@ -1417,7 +1421,7 @@ module slot_demapper #(
   wire [14:0] sd_key = least_valid ? se_key : 15'd0;
   wire       sd_bound = sd_p2 && sd_writing && (!bound_valid || sd_key >= bound_key);
   assign     sd_push = sd_p2 && (sd_oor != se_oor || sd_writing != se_w || sd_resolve);
-  assign     uq_push = sd_push && !scan_abort;
+  assign     uq_push = sd_push && !scan_abort && !sc_justified;
   assign     uq_push_data = {se_member, sd_free};
 
   // SCAN SEQUENCE
@@ -1483,7 +1487,7 @@ module slot_demapper #(
         rp_dm <= se_dm;
         rp_db <= se_db;
       end
-      if (sd_p2 && sd_writing != se_w)
+      if (eng_grant && eng_state == ES_WR && eng_op == OP_SUPD && c3_writing != e_w)
         sc_changed <= 1'b1;
       if (sd_bound) begin
         bound_valid <= 1'b1;

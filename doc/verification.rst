@@ -247,6 +247,21 @@ Runs
        CONTROL and IRQ_MASK read back as the real writes left them; no
        refusal in IRQ_STATUS; the passing frames come back as the ring master
        expects, at least 32 idle cycles after the frame before
+   * - justify_all
+     - All 252 VC-12 members dealt into the 32 groups (7 or 8 each, regions
+       end to end). In every group sequence 0 is first on the bus with a lag
+       of 3 bytes, sequence 1 last with 253, and the others lie between, so
+       each spread is 250 bytes. egr_ready never low. Once every group has
+       settled, every member justifies positively in one TU multiframe, which
+       moves no spread and no bound member.
+     - bound searches in all 32 groups after one V3 round, 2 bytes inside
+       the VC-12 range
+     - every row bit-exact and in order in all 32 groups, with no restart, and
+       eight more rows of each within 400 us of the justifications; each
+       group's first wrong or missing row reported with its time after them;
+       every group running with its sequence 1 member as the bound; sequences
+       0 and 1 of groups 0 and 31 aligned and not OOR; IRQ_STATUS clean and
+       irq low
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each

@@ -1654,3 +1654,120 @@
       ring.ops::expect_read(IRQ_MASK, 32'hFFFF_FFFF, 32'h2A, "IRQ_MASK after the passing frames");
       check_irq_status(7'h7F, 7'h00, "after the passing frames");
     endtask
+
+    // JUSTIFICATIONS IN EVERY MEMBER AT ONCE
+    // All 252 VC-12 members in 32 groups, each spread 250 bytes, then every member justifies
+    // positively in one TU multiframe. Spreads and bound members stay as they were, so every
+    // group must go on with its rows in order and bit-exact, without a restart or an alarm.
+    static task automatic test_justify_all();
+      int before_bad [GROUPS_CHIP];
+      int before_jumps [GROUPS_CHIP];
+      bit reported [GROUPS_CHIP];
+      int multiframe, done, members, spread;
+      realtime made;
+      bit watching;
+      vt = 1'b0;
+      framer.vt = 1'b0;
+      spread = 250;
+      wide_spread_plan(3, spread);
+      members = member_total(vt);
+      power_up();
+      #2000;
+      configure();
+      wait_until(max_settled());
+      wait_rows(used_groups(), 2, $realtime + 300_000.0, "every group before the justifications");
+      check_irq_status(7'h7F, 7'h00, "before the justifications");
+
+      // Stuff bytes follow V3 in frame 2, so flags set in frame 0 or 1 are all taken in this TU
+      // multiframe, and flags set in frame 3 in the next
+      if (framer.frame % 4 == 2)
+        wait (framer.frame % 4 == 3);
+      multiframe = (framer.frame + 1) / 4;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        before_bad[g] = mapper.bad_blocks[g];
+        before_jumps[g] = mapper.jumps[g];
+        reported[g] = 1'b0;
+      end
+      for (int m = 0; m < members; m++)
+        framer.justify(m, 1'b1);
+      wait (framer.frame == 4 * multiframe + 2);
+      forever begin
+        done = 0;
+        for (int m = 0; m < members; m++)
+          done += framer.justifications_done[m];
+        if (done == members || framer.frame != 4 * multiframe + 2)
+          break;
+        @(negedge ing_clk);
+      end
+      made = $realtime;
+      check(done == members, $sformatf("%0d of %0d justifications made in TU multiframe %0d", done, members, multiframe));
+      for (int m = 0; m < members; m++)
+        plan_lag[m]++;
+      note($sformatf("every member justified positively in TU multiframe %0d", multiframe));
+
+      // Each group's first wrong block is reported with its time after the justifications
+      watching = 1'b1;
+      fork
+        begin
+          wait_rows(used_groups(), 8, made + 400_000.0, "after every member justified");
+          watching = 1'b0;
+        end
+        while (watching) begin
+          #2000;
+          for (int g = 0; g < GROUPS_CHIP; g++)
+            if (!reported[g] && (mapper.bad_blocks[g] > before_bad[g] || mapper.jumps[g] > before_jumps[g])) begin
+              reported[g] = 1'b1;
+              fail($sformatf("group %0d: rows lost or overwritten before they were read, %0.1f us after all %0d members justified positively in one TU multiframe at a spread of %0d VC bytes",
+                             g, ($realtime - made) / 1000.0, members, spread));
+            end
+        end
+      join
+
+      for (int g = 0; g < GROUPS_CHIP; g++)
+        check_group_status(g);
+      for (int g = 0; g < GROUPS_CHIP; g += 31) begin
+        check_member(member_with(g, 0), 1'b1, 1'b0, 1'b0, 1'b0, "least-delayed member after the justifications");
+        check_member(member_with(g, 1), 1'b1, 1'b0, 1'b0, 1'b0, "most-delayed member after the justifications");
+      end
+      check_irq_status(7'h7F, 7'h00, "after the justifications");
+      check(irq === 1'b0, "irq high after the justifications");
+    endtask
+
+    // Members dealt in turn into 32 groups, regions end to end. In each group sequence 0 is first
+    // on the bus at lag low, sequence 1 last at low + spread, and the others lie between.
+    static task automatic wide_spread_plan(input int low, input int spread);
+      int members [GROUPS_CHIP][$];
+      int swap, base, last;
+      clear_plan();
+      for (int m = 0; m < member_total(vt); m++)
+        members[m % GROUPS_CHIP].push_back(m);
+      base = 0;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        for (int i = 1; i < members[g].size(); i++)
+          for (int k = i; k > 0 && framer.column_of(members[g][k], 0) < framer.column_of(members[g][k - 1], 0); k--) begin
+            swap = members[g][k];
+            members[g][k] = members[g][k - 1];
+            members[g][k - 1] = swap;
+          end
+        group_n[g] = members[g].size();
+        group_base[g] = base;
+        group_mfi[g] = (9 + 5 * g) % 32;
+        base += group_n[g] * slot_words(vt);
+        last = group_n[g] - 1;
+        foreach (members[g][i]) begin
+          plan_group[members[g][i]] = g;
+          if (i == 0) begin
+            plan_sequence[members[g][i]] = 0;
+            plan_lag[members[g][i]] = low;
+          end else if (i == last) begin
+            plan_sequence[members[g][i]] = 1;
+            plan_lag[members[g][i]] = low + spread;
+          end else begin
+            plan_sequence[members[g][i]] = i + 1;
+            plan_lag[members[g][i]] = plan_range(low + 1, low + spread - 1);
+            if (plan_lag[members[g][i]] % vc_bytes(vt) == 0)
+              plan_lag[members[g][i]]++;
+          end
+        end
+      end
+    endtask

@@ -397,6 +397,9 @@ cores):
    * - passing_frames
      - 1.1
      - 1.2
+   * - justify_all
+     - 9.2
+     - 7.8
    * - mbist_status (fault bench, outside sign-off)
      - 5.0
      - 4.1

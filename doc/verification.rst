@@ -250,12 +250,12 @@ Runs
    * - justify_all
      - All 252 VC-12 members dealt into the 32 groups (7 or 8 each, regions
        end to end). In every group sequence 0 is first on the bus with a lag
-       of 3 bytes, sequence 1 last with 253, and the others lie between, so
-       each spread is 250 bytes. egr_ready never low. Once every group has
+       of 3 bytes, sequence 1 last with 255, and the others lie between, so
+       each spread is 252 bytes. egr_ready never low. Once every group has
        settled, every member justifies positively in one TU multiframe, which
        moves no spread and no bound member.
-     - bound searches in all 32 groups after one V3 round, 2 bytes inside
-       the VC-12 range
+     - bound searches in all 32 groups after one V3 round at the end of the
+       VC-12 range; scan passes across the justifications
      - every row bit-exact and in order in all 32 groups, with no restart, and
        eight more rows of each within 400 us of the justifications; each
        group's first wrong or missing row reported with its time after them;

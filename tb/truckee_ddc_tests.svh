@@ -1656,9 +1656,10 @@
     endtask
 
     // JUSTIFICATIONS IN EVERY MEMBER AT ONCE
-    // All 252 VC-12 members in 32 groups, each spread 250 bytes, then every member justifies
-    // positively in one TU multiframe. Spreads and bound members stay as they were, so every
-    // group must go on with its rows in order and bit-exact, without a restart or an alarm.
+    // All 252 VC-12 members in 32 groups, each spread 252 bytes (the range's end), then every
+    // member justifies positively in one TU multiframe. The first member on the bus steps first,
+    // so no spread leaves the range. Spreads and bound members stay as they were, so every group
+    // must go on with its rows in order and bit-exact, without a restart or an alarm.
     static task automatic test_justify_all();
       int before_bad [GROUPS_CHIP];
       int before_jumps [GROUPS_CHIP];
@@ -1668,7 +1669,7 @@
       bit watching;
       vt = 1'b0;
       framer.vt = 1'b0;
-      spread = 250;
+      spread = 252;
       wide_spread_plan(3, spread);
       members = member_total(vt);
       power_up();

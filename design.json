@@ -85,7 +85,9 @@
       "+test=zero_lag",
       "+test=access",
       "+test=mbist_exit",
-      "+test=passing_frames"
+      "+test=passing_frames",
+      "+test=mfi_change",
+      "+test=mfi_change_vt15"
     ]
   },
   "spec": "doc/spec.rst",

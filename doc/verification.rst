@@ -41,7 +41,8 @@ Bench
      - takes every valid word, checks parity on every word, tag, block
        boundaries and row order against the model, drives egr_ready and
        counts the words sent after it falls; a restart may skip rows but
-       never send a row again or go back
+       never send a row again or go back; a member that must never write
+       may leave none of its own words in a block
    * - ring master
      - tb/ddc_ring_master.sv
      - 64-bit frames with hop count 0 (the chip is alone on the ring), frames
@@ -247,6 +248,24 @@ Runs
        CONTROL and IRQ_MASK read back as the real writes left them; no
        refusal in IRQ_STATUS; the passing frames come back as the ring master
        expects, at least 32 idle cycles after the frame before
+   * - mfi_change, mfi_change_vt15
+     - VC-12 and VT1.5, three members in each of the 32 groups: L (SQ 0) at
+       delay d, N (SQ 1) 10 bytes behind L, and M (SQ 2), whose far end runs
+       16 ms less 30 bytes ahead of L. The chip places M 30 bytes behind L,
+       where its MFI is one above L's, and equal to it only in the 30 bytes
+       after L's MFI changes. In group g, d is 9 (g mod 16) + g div 16 bytes
+       (0 to 136). The 9-byte step is about two scan visits of one group, so
+       the scan meets L's MFI change at a different phase in each group.
+       MEMBER_STATUS of M and N is read in turn, every 250 us for each
+       member, until 0.8 ms after L's MFI change in its multiframe 42 in the
+       last group.
+     - the MFI range check at every moment, also within 16 bytes after an MFI
+       change; a member that straddles L's MFI change
+     - M aligned and OOR at every read, and N aligned and in range;
+       IRQ_STATUS OOR alone once every member has aligned, and clean at the
+       end after OOR was cleared then; none of M's words in any block; rows
+       bit-exact and in order in every group, with no restart; N the bound
+       member in every group at the end
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each

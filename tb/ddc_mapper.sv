@@ -18,6 +18,7 @@ module ddc_mapper (
   real     egress_period;
   int      members [GROUPS_MAX];      // 0 for a group that must not appear
   logic [63:0] masked [GROUPS_MAX];   // members whose bytes are not judged
+  logic [63:0] absent [GROUPS_MAX];   // members that must never write
   realtime judge_from [GROUPS_MAX];   // rows are judged from this time on
   realtime jumps_until [GROUPS_MAX];  // a row may jump if the previous one came before this
   bit      valid_forbidden;           // egr_valid must stay low
@@ -79,6 +80,7 @@ module ddc_mapper (
     for (int g = 0; g < GROUPS_MAX; g++) begin
       members[g] = 0;
       masked[g] = 64'd0;
+      absent[g] = 64'd0;
       judge_from[g] = 0.0;
       jumps_until[g] = 0.0;
       last_row[g] = -1;
@@ -105,6 +107,7 @@ module ddc_mapper (
     for (int g = 0; g < GROUPS_MAX; g++) begin
       members[g] = 0;
       masked[g] = 64'd0;
+      absent[g] = 64'd0;
       judge_from[g] = 0.0;
       jumps_until[g] = 0.0;
     end
@@ -113,6 +116,7 @@ module ddc_mapper (
   task automatic set_group(input int group, input int n);
     members[group] = n;
     masked[group] = 64'd0;
+    absent[group] = 64'd0;
     last_row[group] = -1;
   endtask
 
@@ -286,11 +290,29 @@ module ddc_mapper (
       end
   endtask
 
+  // A member that never writes leaves its buffer slots as they were, so none of its own words
+  // may appear in any block, at any lap position
+  task automatic check_absent(input int group);
+    int own;
+    for (int s = 0; s < members[group]; s++)
+      if (absent[group][s]) begin
+        own = member_row(group, s);
+        if (own >= 0) begin
+          bad_blocks[group]++;
+          if (bad_blocks[group] <= 3)
+            fail($sformatf("group %0d block after row %0d carries the words of row %0d of sequence %0d, which must never write",
+                           group, last_row[group], own, s));
+        end
+      end
+  endtask
+
   // Before its members have settled, a group's rows may carry bytes of members not yet writing
   task automatic finish_block(input int group);
     int expected, found, step;
     bit jump_allowed;
     blocks[group]++;
+    if (absent[group] != 64'd0)
+      check_absent(group);
     if ($realtime < judge_from[group]) begin
       found = find_row(group);
       if (found >= 0)

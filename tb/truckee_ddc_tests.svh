@@ -301,6 +301,135 @@
       ingress_reset_in_traffic(member_with(3, 10), member_with(3, 11));
     endtask
 
+    // MFI CHANGE
+    // In every group L (SQ 0) at delay d, N (SQ 1) 10 bytes behind it and M (SQ 2), whose far end
+    // runs 16 ms less 30 bytes ahead of L. The chip places M 30 bytes behind L, where M's MFI is one
+    // above L's, or equal to it in the 30 bytes after L's MFI changes, so M is out of range at every
+    // moment. N straddles each MFI change of L for 10 bytes and stays in range.
+    static task automatic test_mfi_change(input bit mode);
+      int lead [GROUPS_CHIP];
+      int next [GROUPS_CHIP];
+      int ahead [GROUPS_CHIP];
+      int wrong [GROUPS_CHIP];
+      int reads_after [GROUPS_CHIP];
+      int bus [$];
+      int ids [$];
+      int member, sweeps;
+      realtime change [GROUPS_CHIP];
+      realtime first_change, last_change;
+      logic [31:0] status;
+      logic [1:0] answer;
+      string relation, expected;
+      vt = mode;
+      framer.vt = mode;
+      clear_plan();
+      plan_groups(GROUPS_CHIP, 3, 30);
+
+      // Members in bus order, so that the scan reads L first in its group and resolves it first
+      for (int c = 0; c < ROW_BYTES; c++)
+        if (framer.column_member[vt][c] >= 0 && framer.column_tu[vt][c] == 0)
+          bus.push_back(framer.column_member[vt][c]);
+
+      // The scan visits one group about every 16 us (VC-12) or 21 us (VT1.5). A step of 9 bytes
+      // from group to group is about two visits, so L's MFI change meets the scan about one visit
+      // later in each group than in the one before, and several groups see it within 16 bytes.
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        lead[g] = bus[g];
+        next[g] = bus[g + GROUPS_CHIP];
+        ahead[g] = bus[g + 2 * GROUPS_CHIP];
+        plan_group[lead[g]] = g;
+        plan_group[next[g]] = g;
+        plan_group[ahead[g]] = g;
+        plan_sequence[lead[g]] = 0;
+        plan_sequence[next[g]] = 1;
+        plan_sequence[ahead[g]] = 2;
+        plan_lag[lead[g]] = 9 * (g % 16) + g / 16;
+        plan_lag[next[g]] = plan_lag[lead[g]] + 10;
+        plan_lag[ahead[g]] = plan_lag[lead[g]] + 30;
+      end
+
+      power_up();
+      #2000;
+      seed_members($realtime, 2 + groups_used());
+      for (int g = 0; g < GROUPS_CHIP; g++)
+        framer.base[ahead[g]] += 32 * vc_bytes(vt);
+      arm_mapper();
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        mapper.masked[g][2] = 1'b1;
+        mapper.absent[g][2] = 1'b1;
+      end
+      write_config();
+
+      // L's K4 of its multiframe 42, its first MFI change after alignment
+      first_change = 1.0e12;
+      last_change = 0.0;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        change[g] = framer.round_time(lead[g], plan_round[lead[g]] + 42 * vc_bytes(vt) + k4_index(vt));
+        if (change[g] < first_change)
+          first_change = change[g];
+        if (change[g] > last_change)
+          last_change = change[g];
+      end
+      note($sformatf("MFI changes of the least-delayed members from %0.1f to %0.1f us", first_change / 1000.0,
+                     last_change / 1000.0));
+
+      wait_until(max_settled());
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        check_member(lead[g], 1'b1, 1'b0, 1'b0, 1'b0, "least-delayed member");
+        check_member(ahead[g], 1'b1, 1'b0, 1'b0, 1'b1, "member 16 ms less 30 bytes ahead");
+        check_group_status(g);
+      end
+      check_irq_status(7'h7F, 7'h20, "after alignment");
+      ring.ops::write(IRQ_STATUS, 32'h20);
+
+      // M and N of every group are read in turn until a scan period after the last change
+      check($realtime < first_change, "bench: MEMBER_STATUS reads start after the first MFI change");
+      sweeps = 0;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        wrong[g] = 0;
+        reads_after[g] = 0;
+      end
+      while ($realtime < last_change + 800_000.0) begin
+        for (int g = 0; g < GROUPS_CHIP; g++) begin
+          ids.push_back(ring.ops::post(OP_READ, MEMBER_STATUS + ahead[g], 32'd0));
+          ids.push_back(ring.ops::post(OP_READ, MEMBER_STATUS + next[g], 32'd0));
+        end
+        for (int g = 0; g < GROUPS_CHIP; g++)
+          for (int sequence_number = 2; sequence_number > 0; sequence_number--) begin
+            ring.ops::collect(ids.pop_front(), answer, status);
+            if (sequence_number == 2) begin
+              member = ahead[g];
+              relation = "MFI one above the least-delayed member's, equal only in the 30 bytes after its change";
+              expected = "aligned and OOR";
+            end else begin
+              member = next[g];
+              relation = "10 bytes behind the least-delayed member, MFI one below only in the 10 bytes after its change";
+              expected = "aligned and in range";
+            end
+            if (answer == DONE && sequence_number == 2 && $realtime > change[g])
+              reads_after[g]++;
+            if (answer == DONE && status[31:28] != {3'b100, sequence_number == 2}) begin
+              wrong[g]++;
+              if (wrong[g] <= 2)
+                fail($sformatf("group %0d member %0d (SQ %0d, %s) MEMBER_STATUS 0x%08h %0.1f us after the MFI change of member %0d in its multiframe 42, expected %s",
+                               g, member, sequence_number, relation, status, ($realtime - change[g]) / 1000.0, lead[g],
+                               expected));
+            end
+            else if (answer != DONE && answer != BUSY)
+              fail($sformatf("MEMBER_STATUS read of member %0d answered %b", member, answer));
+          end
+        sweeps++;
+      end
+      note($sformatf("%0d rounds of MEMBER_STATUS reads, the MFI changes from %0.1f us on", sweeps, first_change / 1000.0));
+      for (int g = 0; g < GROUPS_CHIP; g++)
+        check(reads_after[g] >= 2, $sformatf("group %0d: member %0d read only %0d times after the MFI change", g, ahead[g],
+                                             reads_after[g]));
+      check_irq_status(7'h7F, 7'h00, "after the MFI changes, OOR cleared once every member had aligned");
+      wait_rows(used_groups(), 2, $realtime + 200_000.0, "every group after the MFI change");
+      for (int g = 0; g < GROUPS_CHIP; g++)
+        check_group_status(g);
+    endtask
+
     // ZERO LAG, RESETS AND MEMORY BIST
     // Resets from a random state and across each crossing, then 248 members on one pointer and one
     // far-end phase in all 32 groups with sequence numbers against bus order. Group registers are read

@@ -249,23 +249,25 @@ Runs
        refusal in IRQ_STATUS; the passing frames come back as the ring master
        expects, at least 32 idle cycles after the frame before
    * - mfi_change, mfi_change_vt15
-     - VC-12 and VT1.5, three members in each of the 32 groups: L (SQ 0) at
-       delay d, N (SQ 1) 10 bytes behind L, and M (SQ 2), whose far end runs
-       16 ms less 30 bytes ahead of L. The chip places M 30 bytes behind L,
-       where its MFI is one above L's, and equal to it only in the 30 bytes
-       after L's MFI changes. In group g, d is 9 (g mod 16) + g div 16 bytes
-       (0 to 136). The 9-byte step is about two scan visits of one group, so
-       the scan meets L's MFI change at a different phase in each group.
-       MEMBER_STATUS of M and N is read in turn, every 250 us for each
-       member, until 0.8 ms after L's MFI change in its multiframe 42 in the
-       last group.
-     - the MFI range check at every moment, also within 16 bytes after an MFI
-       change; a member that straddles L's MFI change
-     - M aligned and OOR at every read, and N aligned and in range;
+     - VC-12 and VT1.5, four members in each of the 32 groups: L (SQ 0) at
+       delay d, N (SQ 1) 10 bytes behind L, M (SQ 2), whose far end runs
+       16 ms less 30 bytes ahead of L, and P (SQ 3), whose far end runs 16 ms
+       and 30 bytes behind L. The chip places M and P 30 bytes behind L. M's
+       MFI is one above L's, and equal to it in the 30 bytes after L's MFI
+       changes. P's is one below, and two below in those 30 bytes. In group
+       g, d is 9 (g mod 16) + g div 16 bytes (0 to 136). The 9-byte step is
+       about two scan visits of one group, so the scan meets L's MFI change
+       at a different phase in each group. MEMBER_STATUS of N, M and P is
+       read in turn, every 370 us for each member, until 0.8 ms after L's
+       MFI change in its multiframe 42 in the last group.
+     - the MFI range check at every moment, also within 16 bytes after the
+       least-delayed member's or a member's own MFI change; a member that
+       straddles L's MFI change
+     - M and P aligned and OOR at every read, and N aligned and in range;
        IRQ_STATUS OOR alone once every member has aligned, and clean at the
-       end after OOR was cleared then; none of M's words in any block; rows
-       bit-exact and in order in every group, with no restart; N the bound
-       member in every group at the end
+       end after OOR was cleared then; none of M's or P's words in any
+       block; rows bit-exact and in order in every group, with no restart;
+       N the bound member in every group at the end
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each

@@ -302,16 +302,18 @@
     endtask
 
     // MFI CHANGE
-    // In every group L (SQ 0) at delay d, N (SQ 1) 10 bytes behind it and M (SQ 2), whose far end
-    // runs 16 ms less 30 bytes ahead of L. The chip places M 30 bytes behind L, where M's MFI is one
-    // above L's, or equal to it in the 30 bytes after L's MFI changes, so M is out of range at every
-    // moment. N straddles each MFI change of L for 10 bytes and stays in range.
+    // In every group L (SQ 0) at delay d, N (SQ 1) 10 bytes behind it, M (SQ 2), whose far end runs
+    // 16 ms less 30 bytes ahead of L, and P (SQ 3), whose far end runs 16 ms and 30 bytes behind L.
+    // The chip places M and P 30 bytes behind L. M's MFI is one above L's, or equal to it in the 30
+    // bytes after L's MFI changes, and P's is one below, or two below in those 30 bytes, so both are
+    // out of range at every moment. N straddles each MFI change of L for 10 bytes and stays in range.
     static task automatic test_mfi_change(input bit mode);
       int lead [GROUPS_CHIP];
       int next [GROUPS_CHIP];
       int ahead [GROUPS_CHIP];
+      int behind [GROUPS_CHIP];
       int wrong [GROUPS_CHIP];
-      int reads_after [GROUPS_CHIP];
+      int reads_after [GROUPS_CHIP][4];
       int bus [$];
       int ids [$];
       int member, sweeps;
@@ -323,7 +325,7 @@
       vt = mode;
       framer.vt = mode;
       clear_plan();
-      plan_groups(GROUPS_CHIP, 3, 30);
+      plan_groups(GROUPS_CHIP, 4, 30);
 
       // Members in bus order, so that the scan reads L first in its group and resolves it first
       for (int c = 0; c < ROW_BYTES; c++)
@@ -337,26 +339,32 @@
         lead[g] = bus[g];
         next[g] = bus[g + GROUPS_CHIP];
         ahead[g] = bus[g + 2 * GROUPS_CHIP];
+        behind[g] = bus[g + 3 * GROUPS_CHIP];
         plan_group[lead[g]] = g;
         plan_group[next[g]] = g;
         plan_group[ahead[g]] = g;
+        plan_group[behind[g]] = g;
         plan_sequence[lead[g]] = 0;
         plan_sequence[next[g]] = 1;
         plan_sequence[ahead[g]] = 2;
+        plan_sequence[behind[g]] = 3;
         plan_lag[lead[g]] = 9 * (g % 16) + g / 16;
         plan_lag[next[g]] = plan_lag[lead[g]] + 10;
         plan_lag[ahead[g]] = plan_lag[lead[g]] + 30;
+        plan_lag[behind[g]] = plan_lag[lead[g]] + 30;
       end
 
       power_up();
       #2000;
       seed_members($realtime, 2 + groups_used());
-      for (int g = 0; g < GROUPS_CHIP; g++)
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
         framer.base[ahead[g]] += 32 * vc_bytes(vt);
+        framer.base[behind[g]] -= 32 * vc_bytes(vt);
+      end
       arm_mapper();
       for (int g = 0; g < GROUPS_CHIP; g++) begin
-        mapper.masked[g][2] = 1'b1;
-        mapper.absent[g][2] = 1'b1;
+        mapper.masked[g] = 64'hC;
+        mapper.absent[g] = 64'hC;
       end
       write_config();
 
@@ -377,41 +385,51 @@
       for (int g = 0; g < GROUPS_CHIP; g++) begin
         check_member(lead[g], 1'b1, 1'b0, 1'b0, 1'b0, "least-delayed member");
         check_member(ahead[g], 1'b1, 1'b0, 1'b0, 1'b1, "member 16 ms less 30 bytes ahead");
+        check_member(behind[g], 1'b1, 1'b0, 1'b0, 1'b1, "member 16 ms and 30 bytes behind");
         check_group_status(g);
       end
       check_irq_status(7'h7F, 7'h20, "after alignment");
       ring.ops::write(IRQ_STATUS, 32'h20);
 
-      // M and N of every group are read in turn until a scan period after the last change
+      // N, M and P of every group are read in turn until a scan period after the last change
       check($realtime < first_change, "bench: MEMBER_STATUS reads start after the first MFI change");
       sweeps = 0;
       for (int g = 0; g < GROUPS_CHIP; g++) begin
         wrong[g] = 0;
-        reads_after[g] = 0;
+        reads_after[g] = '{0, 0, 0, 0};
       end
       while ($realtime < last_change + 800_000.0) begin
         for (int g = 0; g < GROUPS_CHIP; g++) begin
-          ids.push_back(ring.ops::post(OP_READ, MEMBER_STATUS + ahead[g], 32'd0));
           ids.push_back(ring.ops::post(OP_READ, MEMBER_STATUS + next[g], 32'd0));
+          ids.push_back(ring.ops::post(OP_READ, MEMBER_STATUS + ahead[g], 32'd0));
+          ids.push_back(ring.ops::post(OP_READ, MEMBER_STATUS + behind[g], 32'd0));
         end
         for (int g = 0; g < GROUPS_CHIP; g++)
-          for (int sequence_number = 2; sequence_number > 0; sequence_number--) begin
+          for (int sequence_number = 1; sequence_number < 4; sequence_number++) begin
             ring.ops::collect(ids.pop_front(), answer, status);
-            if (sequence_number == 2) begin
-              member = ahead[g];
-              relation = "MFI one above the least-delayed member's, equal only in the 30 bytes after its change";
-              expected = "aligned and OOR";
-            end else begin
-              member = next[g];
-              relation = "10 bytes behind the least-delayed member, MFI one below only in the 10 bytes after its change";
-              expected = "aligned and in range";
-            end
-            if (answer == DONE && sequence_number == 2 && $realtime > change[g])
-              reads_after[g]++;
-            if (answer == DONE && status[31:28] != {3'b100, sequence_number == 2}) begin
+            case (sequence_number)
+              1: begin
+                member = next[g];
+                relation = "10 bytes behind the least-delayed member, MFI one below only in the 10 bytes after its change";
+                expected = "in range";
+              end
+              2: begin
+                member = ahead[g];
+                relation = "MFI one above the least-delayed member's, equal only in the 30 bytes after its change";
+                expected = "OOR";
+              end
+              default: begin
+                member = behind[g];
+                relation = "MFI one below the least-delayed member's, two below in the 30 bytes after its change";
+                expected = "OOR";
+              end
+            endcase
+            if (answer == DONE && $realtime > change[g])
+              reads_after[g][sequence_number]++;
+            if (answer == DONE && status[31:28] != {3'b100, sequence_number != 1}) begin
               wrong[g]++;
               if (wrong[g] <= 2)
-                fail($sformatf("group %0d member %0d (SQ %0d, %s) MEMBER_STATUS 0x%08h %0.1f us after the MFI change of member %0d in its multiframe 42, expected %s",
+                fail($sformatf("group %0d member %0d (SQ %0d, %s) MEMBER_STATUS 0x%08h %0.1f us after the MFI change of member %0d in its multiframe 42, expected aligned and %s",
                                g, member, sequence_number, relation, status, ($realtime - change[g]) / 1000.0, lead[g],
                                expected));
             end
@@ -422,8 +440,10 @@
       end
       note($sformatf("%0d rounds of MEMBER_STATUS reads, the MFI changes from %0.1f us on", sweeps, first_change / 1000.0));
       for (int g = 0; g < GROUPS_CHIP; g++)
-        check(reads_after[g] >= 2, $sformatf("group %0d: member %0d read only %0d times after the MFI change", g, ahead[g],
-                                             reads_after[g]));
+        for (int sequence_number = 1; sequence_number < 4; sequence_number++)
+          check(reads_after[g][sequence_number] >= 2,
+                $sformatf("group %0d: SQ %0d read only %0d times after the MFI change", g, sequence_number,
+                          reads_after[g][sequence_number]));
       check_irq_status(7'h7F, 7'h00, "after the MFI changes, OOR cleared once every member had aligned");
       wait_rows(used_groups(), 2, $realtime + 200_000.0, "every group after the MFI change");
       for (int g = 0; g < GROUPS_CHIP; g++)

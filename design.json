@@ -86,7 +86,8 @@
       "+test=access",
       "+test=mbist_exit",
       "+test=passing_frames",
-      "+test=justify_all"
+      "+test=justify_all",
+      "+test=mfi_change"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,7 +41,8 @@ Bench
      - takes every valid word, checks parity on every word, tag, block
        boundaries and row order against the model, drives egr_ready and
        counts the words sent after it falls; a restart may skip rows but
-       never send a row again or go back
+       never send a row again or go back; a member that must never write
+       may leave none of its own words in a block
    * - ring master
      - tb/ddc_ring_master.sv
      - 64-bit frames with hop count 0 (the chip is alone on the ring), frames
@@ -262,6 +263,26 @@ Runs
        every group running with its sequence 1 member as the bound; sequences
        0 and 1 of groups 0 and 31 aligned and not OOR; IRQ_STATUS clean and
        irq low
+   * - mfi_change, mfi_change_vt15
+     - VC-12 and VT1.5, four members in each of the 32 groups: L (SQ 0) at
+       delay d, N (SQ 1) 10 bytes behind L, M (SQ 2), whose far end runs
+       16 ms less 30 bytes ahead of L, and P (SQ 3), whose far end runs 16 ms
+       and 30 bytes behind L. The chip places M and P 30 bytes behind L. M's
+       MFI is one above L's, and equal to it in the 30 bytes after L's MFI
+       changes. P's is one below, and two below in those 30 bytes. In group
+       g, d is 9 (g mod 16) + g div 16 bytes (0 to 136). The 9-byte step is
+       about two scan visits of one group, so the scan meets L's MFI change
+       at a different phase in each group. MEMBER_STATUS of N, M and P is
+       read in turn, every 370 us for each member, until 0.8 ms after L's
+       MFI change in its multiframe 42 in the last group.
+     - the MFI range check at every moment, also within 16 bytes after the
+       least-delayed member's or a member's own MFI change; a member that
+       straddles L's MFI change
+     - M and P aligned and OOR at every read, and N aligned and in range;
+       IRQ_STATUS OOR alone once every member has aligned, and clean at the
+       end after OOR was cleared then; none of M's or P's words in any
+       block; rows bit-exact and in order in every group, with no restart;
+       N the bound member in every group at the end
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each

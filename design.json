@@ -85,7 +85,8 @@
       "+test=zero_lag",
       "+test=access",
       "+test=mbist_exit",
-      "+test=passing_frames"
+      "+test=passing_frames",
+      "+test=justify_steady +seed=136"
     ]
   },
   "spec": "doc/spec.rst",

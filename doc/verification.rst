@@ -247,6 +247,23 @@ Runs
        CONTROL and IRQ_MASK read back as the real writes left them; no
        refusal in IRQ_STATUS; the passing frames come back as the ring master
        expects, at least 32 idle cycles after the frame before
+   * - justify_steady (``+seed=136``)
+     - Nine VC-12 groups of three members with delays of 5 to 136 bytes, all
+       starting their multiframes on one TU multiframe, so that the middle
+       member of each group has V5 and every other bound member has K4 within
+       four bytes of V3. From the last alignment every member justifies,
+       positive or negative at random, every fourth TU multiframe and now and
+       then up to the seventh, never more than two bytes from its planned
+       delay. egr_ready never low. MEMBER_STATUS of each member is read in
+       turn throughout, and the run ends 1.3 ms after the last group settled.
+       With this seed a justification is seen in the cycle in which the delay
+       scan ends its pass over group 25 (9.26 ms), so the seed must be kept.
+     - the group restart rule with steady justifications
+     - rows of every group in order with none skipped once it has settled, as
+       no writing set or bound member changes; every member aligned with no
+       LOM, SQM or OOR and with the right SQ and MFI in each read; every
+       group running with its most delayed member as bound at the end;
+       IRQ_STATUS clean
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each

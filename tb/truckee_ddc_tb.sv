@@ -617,6 +617,7 @@ module truckee_ddc_tb;
       "access":      limit_ms = 5.0;
       "mbist_exit":  limit_ms = 3.0;
       "passing_frames": limit_ms = 3.0;
+      "justify_steady": limit_ms = 14.0;
       default:       limit_ms = 1.0;
     endcase
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
@@ -631,6 +632,7 @@ module truckee_ddc_tb;
       "access":      bench::test_access();
       "mbist_exit":  bench::test_mbist_exit();
       "passing_frames": bench::test_passing_frames();
+      "justify_steady": bench::test_justify_steady();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1654,3 +1654,128 @@
       ring.ops::expect_read(IRQ_MASK, 32'hFFFF_FFFF, 32'h2A, "IRQ_MASK after the passing frames");
       check_irq_status(7'h7F, 7'h00, "after the passing frames");
     endtask
+
+    // STEADY JUSTIFICATIONS
+    // Nine groups of three VC-12 members at delays of 5 to 136 VC bytes. Every member justifies
+    // every fourth TU multiframe, now and then up to the seventh, and never drifts more than two
+    // bytes from its plan, so no writing set or bound member changes and no group may restart.
+    // The fault needs a justification seen in the very cycle in which the delay scan ends a pass,
+    // so the run keeps seed 136, with which one comes as the pass over group 25 ends at 9.26 ms.
+    static task automatic test_justify_steady();
+      int shuffled [$];
+      int groups [$];
+      int members [$];
+      int sequences [3];
+      int due [MEMBERS_MAX];
+      int drift [MEMBERS_MAX];
+      int group, member, swap, first_round, multiframe, made, polled, reads;
+      bit positive;
+      realtime aligned, stop;
+      vt = 1'b0;
+      framer.vt = 1'b0;
+      clear_plan();
+      power_up();
+      #2000;
+
+      // Fixed groups, members drawn at random
+      groups = '{0, 4, 7, 11, 14, 18, 21, 25, 28};
+      for (int m = 0; m < 252; m++)
+        shuffled.push_back(m);
+      for (int i = 0; i < 27; i++) begin
+        swap = plan_range(i, 251);
+        members.push_back(shuffled[swap]);
+        shuffled[swap] = shuffled[i];
+        shuffled[i] = members[i];
+      end
+
+      // Every group starts its multiframes on one TU multiframe, so a member's V5 comes in the
+      // round slot equal to its lag. Middle members put V5 beside V3 and every other bound member
+      // puts K4 there.
+      first_round = (framer.round_after(members[0], $realtime + 250_000.0) / vc_bytes(vt) + 1) * vc_bytes(vt);
+      foreach (groups[i]) begin
+        group = groups[i];
+        group_n[group] = 3;
+        group_base[group] = group * 3 * slot_words(vt);
+        group_mfi[group] = plan_range(0, 31);
+        group_round[group] = first_round;
+        sequences = '{0, 1, 2};
+        for (int k = 2; k > 0; k--) begin
+          swap = plan_range(0, k);
+          {sequences[k], sequences[swap]} = {sequences[swap], sequences[k]};
+        end
+        for (int k = 0; k < 3; k++) begin
+          member = members[3 * i + k];
+          plan_group[member] = group;
+          plan_sequence[member] = sequences[k];
+        end
+        plan_lag[members[3 * i]] = plan_range(5, 40);
+        plan_lag[members[3 * i + 1]] = plan_range(66, 74);
+        plan_lag[members[3 * i + 2]] = (i % 2) ? plan_range(101, 109) : plan_range(110, 136);
+      end
+      configure();
+      aligned = max_settled() - SETTLE_NS;
+      stop = max_settled() + 1_300_000.0;
+      foreach (members[i]) begin
+        drift[members[i]] = 0;
+        due[members[i]] = plan_range(0, 3);
+      end
+
+      // Justifications from the first V1 after the last alignment, member status read in turn
+      wait_until(aligned);
+      multiframe = 0;
+      made = 0;
+      fork
+        forever begin
+          @(posedge ing_v1);
+          foreach (members[i]) begin
+            member = members[i];
+            if (due[member] <= multiframe) begin
+              positive = drift[member] == -2 || (drift[member] < 2 && plan_range(0, 1) == 1);
+              framer.justify(member, positive);
+              drift[member] += positive ? 1 : -1;
+              plan_lag[member] += positive ? 1 : -1;
+              due[member] = multiframe + ((plan_range(0, 3) == 0) ? plan_range(5, 7) : 4);
+              made++;
+            end
+          end
+          multiframe++;
+        end
+        watch_steady(groups, stop);
+      join_none
+      reads = 0;
+      while ($realtime < stop) begin
+        polled = members[reads % members.size()];
+        check_member(polled, 1'b1, 1'b0, 1'b0, 1'b0, "member during the steady justifications");
+        reads++;
+      end
+      disable fork;
+      note($sformatf("%0d justifications in %0d TU multiframes, %0d member status reads", made, multiframe, reads));
+
+      wait_rows(used_groups(), 2, $realtime + 300_000.0, "after the steady justifications");
+      foreach (groups[i])
+        check_group_status(groups[i]);
+      check_irq_status(7'h7F, 7'h00, "after the steady justifications");
+    endtask
+
+    // Once a group has settled, a row that does not follow the one before is a restart
+    static task automatic watch_steady(input int groups [$], input realtime stop);
+      int previous [GROUPS_MAX];
+      int jumps [GROUPS_MAX];
+      int group;
+      foreach (groups[i])
+        jumps[groups[i]] = -1;
+      while ($realtime < stop) begin
+        #10_000;
+        foreach (groups[i]) begin
+          group = groups[i];
+          if ($realtime < group_settled[group] + 50_000.0)
+            continue;
+          if (jumps[group] >= 0 && mapper.jumps[group] != jumps[group])
+            fail($sformatf("group %0d restarted in steady traffic with no change of its writing members or bound member: row %0d came after row %0d (%0d rows skipped)",
+                           group, mapper.last_row[group], previous[group],
+                           (mapper.last_row[group] - previous[group] + lap_words(vt) - 1) % lap_words(vt)));
+          jumps[group] = mapper.jumps[group];
+          previous[group] = mapper.last_row[group];
+        end
+      end
+    endtask

@@ -87,7 +87,8 @@
       "+test=mbist_exit",
       "+test=passing_frames",
       "+test=justify_all",
-      "+test=mfi_change"
+      "+test=mfi_change",
+      "+test=justify_steady +seed=136"
     ]
   },
   "spec": "doc/spec.rst",

@@ -274,7 +274,9 @@ Runs
        about two scan visits of one group, so the scan meets L's MFI change
        at a different phase in each group. MEMBER_STATUS of N, M and P is
        read in turn, every 370 us for each member, until 0.8 ms after L's
-       MFI change in its multiframe 42 in the last group.
+       MFI change in its multiframe 42 in the last group. Sign-off's bench
+       runs mfi_change only, to keep its time; mfi_change_vt15 is run by hand
+       with ``+test=mfi_change_vt15``.
      - the MFI range check at every moment, also within 16 bytes after the
        least-delayed member's or a member's own MFI change; a member that
        straddles L's MFI change
@@ -283,6 +285,24 @@ Runs
        end after OOR was cleared then; none of M's or P's words in any
        block; rows bit-exact and in order in every group, with no restart;
        N the bound member in every group at the end
+   * - justify_steady (``+seed=136``)
+     - Nine VC-12 groups of three members with delays of 5 to 136 bytes, all
+       starting their multiframes on one TU multiframe, so that the middle
+       member of each group has V5 and every other bound member has K4 within
+       four bytes of V3. From the last alignment every member justifies,
+       positive or negative at random, every fourth TU multiframe and now and
+       then up to the seventh, never more than two bytes from its planned
+       delay. egr_ready never low. MEMBER_STATUS of each member is read in
+       turn throughout, and the run ends 1.3 ms after the last group settled.
+       With this seed, on the RTL before the scan repair (commit bfaa0c8), a
+       justification is seen in the cycle in which the delay scan ends its
+       pass over group 25 (9.26 ms), so the seed must be kept.
+     - the group restart rule with steady justifications
+     - rows of every group in order with none skipped once it has settled, as
+       no writing set or bound member changes; every member aligned with no
+       LOM, SQM or OOR and with the right SQ and MFI in each read; every
+       group running with its most delayed member as bound at the end;
+       IRQ_STATUS clean
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each

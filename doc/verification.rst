@@ -466,11 +466,13 @@ before at a load of about 5; the same bench took 32.5 s at the lower load.
 Checks of the mended faults
 ---------------------------
 
-Six faults found by simulations of the chip from its pins are mended in this
-revision, and each has a check in the runs below. Every run passes on this
-RTL. On the RTL before the mends (commit b1b0133) five of the six runs failed,
-each with the first message given below (``signoff run --only
-design,bench,coverage,mutants``).
+Faults found by simulations of the chip from its pins are mended, and each
+has a check in the runs below. Every run passes on this RTL. The first six
+were mended after commit b1b0133, on which five of those six runs failed
+(``signoff run --only design,bench,coverage,mutants``). The last four were
+mended after commit bfaa0c8, on which justify_all, justify_steady,
+mfi_change and mfi_change_vt15 fail (``signoff run --only bench`` with
+those runs). Each row gives the first message on the RTL before its mend.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +507,30 @@ design,bench,coverage,mutants``).
      - workload
      - ``GROUP_STATUS after rst_n in traffic: register 0x0200 status 01 reads
        0x00fb0000, expected 0x00000000``, in every group
+   * - a group's complete rows are read while it waits for a bound search,
+       however many groups justify in one round
+     - justify_all
+     - ``group 19 block for row 257: 8 of 64 bytes wrong``, then ``group 19:
+       rows lost or overwritten before they were read, 72.0 us after all 252
+       members justified positively in one TU multiframe at a spread of 252
+       VC bytes``, and the same in the groups after it
+   * - a scan pass across a justification judges no member out of range
+     - justify_all
+     - with the hold mended alone (commit 149ad9f): ``group 18 sent 1 rows,
+       expected 8``, then ``IRQ_STATUS 0x20, expected 0x00``
+   * - a group restarts only when its writing set or bound member changes,
+       also when a justification meets the end of a scan pass
+     - justify_steady
+     - ``group 25 restarted in steady traffic with no change of its writing
+       members or bound member: row 295 came after row 285 (9 rows
+       skipped)``
+   * - the MFI range check holds at every moment, also just after an MFI
+       change
+     - mfi_change (mfi_change_vt15 by hand)
+     - ``group 17 member 123 (SQ 2, MFI one above the least-delayed member's,
+       equal only in the 30 bytes after its change) MEMBER_STATUS 0x80170200
+       139.8 us after the MFI change of member 87 in its multiframe 42,
+       expected aligned and OOR``; in VT1.5 the same in group 1
 
 The register checks depend on a ring access meeting a row grant in one clk
 cycle, about one access in a hundred with all 32 groups running. Over the run

@@ -251,15 +251,21 @@ Runs
    * - justify_all
      - All 252 VC-12 members dealt into the 32 groups (7 or 8 each, regions
        end to end). In every group sequence 0 is first on the bus with a lag
-       of 3 bytes, sequence 1 last with 255, and the others lie between, so
+       of 206 bytes, sequence 1 last with 458, and the others lie between, so
        each spread is 252 bytes. egr_ready never low. Once every group has
        settled, every member justifies positively in one TU multiframe, which
-       moves no spread and no bound member.
+       moves no spread and no bound member. The lags make every bound member
+       complete a word in the round after its stuff byte, nine rounds before
+       its next.
      - bound searches in all 32 groups after one V3 round at the end of the
-       VC-12 range; scan passes across the justifications
+       VC-12 range; scan passes across the justifications; rows completed
+       while their groups are held (up to 33 rounds)
      - every row bit-exact and in order in all 32 groups, with no restart, and
        eight more rows of each within 400 us of the justifications; each
        group's first wrong or missing row reported with its time after them;
+       each group's row completed in the round after the stuff byte sent
+       before the bound member's slot three rounds on, plus one row of every
+       group (2,016 bytes) and 1 us, 31.2 us after the completion;
        every group running with its sequence 1 member as the bound; sequences
        0 and 1 of groups 0 and 31 aligned and not OOR; IRQ_STATUS clean and
        irq low

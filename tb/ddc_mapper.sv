@@ -33,6 +33,7 @@ module ddc_mapper (
   int      bad_blocks [GROUPS_MAX];         // wrong or out of order, only the first few are printed
   realtime watch_from [GROUPS_MAX];   // first row accepted from this time on is kept, 0 for none
   int      watched_row [GROUPS_MAX];
+  realtime row_time [GROUPS_MAX][1200]; // last time each row was accepted
 
   // BLOCK BEING RECEIVED
   int          block_group;
@@ -363,6 +364,7 @@ module ddc_mapper (
       watched_row[group] = row;
     last_row[group] = row;
     last_row_time[group] = $realtime;
+    row_time[group][row] = $realtime;
     rows[group]++;
     if (measuring)
       delivered[group][row] = 1'b1;

@@ -1808,7 +1808,8 @@
     // All 252 VC-12 members in 32 groups, each spread 252 bytes (the range's end), then every
     // member justifies positively in one TU multiframe. The first member on the bus steps first,
     // so no spread leaves the range. Spreads and bound members stay as they were, so every group
-    // must go on with its rows in order and bit-exact, without a restart or an alarm.
+    // must go on with its rows in order and bit-exact, without a restart or an alarm. The row each
+    // group completes while held must also leave within three rounds and one row of every group.
     static task automatic test_justify_all();
       int before_bad [GROUPS_CHIP];
       int before_jumps [GROUPS_CHIP];
@@ -1819,7 +1820,11 @@
       vt = 1'b0;
       framer.vt = 1'b0;
       spread = 252;
-      wide_spread_plan(3, spread);
+
+      // A least lag of 206 VC bytes puts the bound members' word completion in the round after the
+      // stuff byte. Below about 80 the seeding takes the phase from the enable times, and the lag
+      // does not move it.
+      wide_spread_plan(206, spread);
       members = member_total(vt);
       power_up();
       #2000;
@@ -1873,6 +1878,7 @@
         end
       join
 
+      check_held_rows(multiframe * vc_bytes(vt) + 18 * tu_width(vt) - 2);
       for (int g = 0; g < GROUPS_CHIP; g++)
         check_group_status(g);
       for (int g = 0; g < GROUPS_CHIP; g += 31) begin
@@ -1881,6 +1887,64 @@
       end
       check_irq_status(7'h7F, 7'h00, "after the justifications");
       check(irq === 1'b0, "irq high after the justifications");
+    endtask
+
+    // HELD ROWS
+    // Every bound member completes a word in the round after the stuff byte, while all groups are
+    // held, and none completes another for nine rounds. A held row must be readable by the third
+    // round boundary after it, which comes before the bound member's slot three rounds on. Only
+    // the other groups' rows of that round can be ahead of it, as long as they have gone before
+    // the next completion, so it must have left once one row of every group and 1 us of pipeline
+    // have been sent. A row kept until the next completion instead is at least 32 us late.
+    static task automatic check_held_rows(input int round);
+      int bound [GROUPS_CHIP];
+      int row [GROUPS_CHIP];
+      realtime complete [GROUPS_CHIP];
+      realtime ready [GROUPS_CHIP];
+      int finished, number, index, longest;
+      realtime next, sent, ahead, limit, longest_wait, longest_limit;
+      next = 0.0;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        bound[g] = expected_bound(g);
+        finished = round;
+        for (int k = 0; k < 2; k++)
+          do begin
+            finished++;
+            number = framer.base[bound[g]] + finished;
+            index = payload_index(vt, number % vc_bytes(vt));
+            if (k == 0 && index >= 0 && index % 8 == 7) begin
+              row[g] = ((number / vc_bytes(vt)) % lap_multiframes(vt) * payload_bytes(vt) + index) / 8;
+              complete[g] = framer.round_time(bound[g], finished);
+              ready[g] = framer.round_time(bound[g], finished + 3);
+            end
+          end while (index < 0 || index % 8 != 7);
+        if (next == 0.0 || framer.round_time(bound[g], finished) < next)
+          next = framer.round_time(bound[g], finished);
+      end
+
+      longest = 0;
+      longest_wait = 0.0;
+      longest_limit = 0.0;
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        ahead = 8 * (member_total(vt) - group_n[g]) * clk_period;
+        limit = ready[g] + ahead + 8 * group_n[g] * clk_period + 1000.0;
+        check(ready[g] + ahead < next, $sformatf("group %0d: the next completion comes %0.1f us after row %0d, too soon to judge the held row",
+                                                 g, (next - complete[g]) / 1000.0, row[g]));
+        sent = mapper.row_time[g][row[g]];
+        if (sent < complete[g])
+          fail($sformatf("group %0d: row %0d, completed while held at %0.3f us, never sent after it",
+                         g, row[g], complete[g] / 1000.0));
+        else if (sent > limit)
+          fail($sformatf("group %0d: row %0d, completed while held at %0.3f us, sent %0.1f us later, limit %0.1f us (three rounds and one row of every group)",
+                         g, row[g], complete[g] / 1000.0, (sent - complete[g]) / 1000.0, (limit - complete[g]) / 1000.0));
+        if (sent - complete[g] > longest_wait) begin
+          longest = g;
+          longest_wait = sent - complete[g];
+          longest_limit = limit - complete[g];
+        end
+      end
+      note($sformatf("held rows: longest wait %0.1f us in group %0d, limit %0.1f us",
+                     longest_wait / 1000.0, longest, longest_limit / 1000.0));
     endtask
 
     // Members dealt in turn into 32 groups, regions end to end. In each group sequence 0 is first

@@ -251,7 +251,7 @@ Runs
    * - justify_all
      - All 252 VC-12 members dealt into the 32 groups (7 or 8 each, regions
        end to end). In every group sequence 0 is first on the bus with a lag
-       of 206 bytes, sequence 1 last with 458, and the others lie between, so
+       of 346 bytes, sequence 1 last with 598, and the others lie between, so
        each spread is 252 bytes. egr_ready never low. Once every group has
        settled, every member justifies positively in one TU multiframe, which
        moves no spread and no bound member. The lags make every bound member

@@ -1821,10 +1821,12 @@
       framer.vt = 1'b0;
       spread = 252;
 
-      // A least lag of 206 VC bytes puts the bound members' word completion in the round after the
-      // stuff byte. Below about 80 the seeding takes the phase from the enable times, and the lag
+      // A least lag of 346 VC bytes puts the bound members' word completion in the round after the
+      // stuff byte, as 206 does a multiframe earlier. With 346 a scan pass also meets the
+      // justifications where a least delay read before its step and a member's read after it differ
+      // by 253 bytes. Below about 80 the seeding takes the phase from the enable times, and the lag
       // does not move it.
-      wide_spread_plan(206, spread);
+      wide_spread_plan(346, spread);
       members = member_total(vt);
       power_up();
       #2000;

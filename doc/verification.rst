@@ -516,13 +516,13 @@ those runs). Each row gives the first message on the RTL before its mend.
    * - a group's complete rows are read while it waits for a bound search,
        however many groups justify in one round
      - justify_all
-     - ``group 19 block for row 257: 8 of 64 bytes wrong``, then ``group 19:
-       rows lost or overwritten before they were read, 72.0 us after all 252
+     - ``group 12 block for row 258: 8 of 64 bytes wrong``, then ``group 12:
+       rows lost or overwritten before they were read, 46.0 us after all 252
        members justified positively in one TU multiframe at a spread of 252
        VC bytes``, and the same in the groups after it
    * - a scan pass across a justification judges no member out of range
      - justify_all
-     - with the hold mended alone (commit 149ad9f): ``group 18 sent 1 rows,
+     - with the hold mended alone (commit 149ad9f): ``group 15 sent 0 rows,
        expected 8``, then ``IRQ_STATUS 0x20, expected 0x00``
    * - a group restarts only when its writing set or bound member changes,
        also when a justification meets the end of a scan pass

@@ -88,7 +88,8 @@
       "+test=passing_frames",
       "+test=justify_all",
       "+test=mfi_change",
-      "+test=justify_steady +seed=136"
+      "+test=justify_steady +seed=136",
+      "+test=bound_switch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -309,6 +309,26 @@ Runs
        LOM, SQM or OOR and with the right SQ and MFI in each read; every
        group running with its most delayed member as bound at the end;
        IRQ_STATUS clean
+   * - bound_switch
+     - Three VC-12 groups (6, 17 and 27) of three or four members, all on
+       one TU multiframe, so that the delay scan mostly visits a group with
+       no writing member. In group 6 the bound member (member 38), last on
+       the bus, justifies negatively, and member 11 before it at the same lag
+       becomes the bound. In the same V3 round member 74 of group 17, tied
+       with the bound member and before it on the bus, justifies positively
+       and becomes the bound. The tied members stand at a lag of 64 bytes, so
+       that each old bound member completes a word in the round in which its
+       group is searched and the new one completes it a round later, about
+       205 member bytes into that round. egr_ready never low.
+     - the restart read pointer of a bound switch while the scan holds no
+       bound of its own; the end of the hold of a bound switch, with a row
+       completed while the group was held
+     - rows bit-exact and in order in all three groups, with a jump allowed
+       only across the two restarts; the first row of groups 6 and 17 10 us
+       after the justifications the least-delayed member's next whole word as
+       it stood when the group's search ended; five rows of each within
+       400 us; GROUP_STATUS running with the new bound member; IRQ_STATUS
+       clean
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each
@@ -411,6 +431,13 @@ early. No case tried so far shows any of them, including the justifications
 in workload and vt15. The scan abort needs the context sweep to outlast the
 ingress reset, which the ring cannot arrange, because two ring writes are at
 least 3.84 us apart and the sweep of 336 entries takes about 3.3 us.
+
+bound_switch answers the last two. With only three groups running, the scan
+holds no bound of its own when the switches are committed, so a pointer taken
+at the switch from the scan's result restarts both groups at row 0 and they
+send no row for the rest of the run. A hold released a few cycles early lets
+group 6 read the row that its old bound member completed while held, before
+member 11 has written its word of it (row 272, 8 of 24 bytes wrong).
 
 Run time
 --------

@@ -621,6 +621,7 @@ module truckee_ddc_tb;
       "mfi_change":  limit_ms = 30.0;
       "mfi_change_vt15": limit_ms = 30.0;
       "justify_steady": limit_ms = 14.0;
+      "bound_switch": limit_ms = 12.0;
       default:       limit_ms = 1.0;
     endcase
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
@@ -639,6 +640,7 @@ module truckee_ddc_tb;
       "mfi_change":  bench::test_mfi_change(1'b0);
       "mfi_change_vt15": bench::test_mfi_change(1'b1);
       "justify_steady": bench::test_justify_steady();
+      "bound_switch": bench::test_bound_switch();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -2112,3 +2112,83 @@
         end
       end
     endtask
+
+    // BOUND SWITCH WITH FEW GROUPS
+    // Three of the 32 groups run, with VC-12 members, so that the delay scan is mostly visiting a
+    // group with no writing member when a bound switch is committed. In group 6 the bound member, last on the bus,
+    // justifies negatively and the member tied with it before it on the bus becomes the bound. In
+    // group 17 the member tied with the bound member and before it on the bus justifies positively
+    // and becomes the bound. Rows are judged throughout, and each switch must restart its group at
+    // its least-delayed member's next whole word and show the new bound in GROUP_STATUS.
+    static task automatic test_bound_switch();
+      int plan [10][4];
+      int groups [2], members [2], rounds [2];
+      int first_round, member;
+      logic [63:0] watched;
+      vt = 1'b0;
+      framer.vt = 1'b0;
+      clear_plan();
+      power_up();
+      #2000;
+
+      // Member, group, sequence number and lag, every group starting on one TU multiframe. The tied
+      // members stand at a lag of 64, so that the old bound member completes a word in the round in
+      // which its group is searched (round 71 of the TU multiframe in group 6, searched first, and
+      // 72 in group 17) and the new bound member completes it one round later. The new bound members are the 205th and 206th member bytes of
+      // a round, so they write that word some 2.5 us after the search ends.
+      plan = '{'{63, 6, 2, 48}, '{11, 6, 0, 64}, '{38, 6, 1, 64},
+               '{126, 17, 1, 52}, '{74, 17, 2, 64}, '{101, 17, 0, 64},
+               '{7, 27, 3, 12}, '{50, 27, 1, 95}, '{133, 27, 0, 57}, '{200, 27, 2, 128}};
+      first_round = (framer.round_after(0, $realtime + 120_000.0) / vc_bytes(vt) + 1) * vc_bytes(vt);
+      foreach (plan[i]) begin
+        member = plan[i][0];
+        plan_group[member] = plan[i][1];
+        plan_sequence[member] = plan[i][2];
+        plan_lag[member] = plan[i][3];
+        group_n[plan[i][1]]++;
+        group_round[plan[i][1]] = first_round;
+      end
+      groups = '{6, 17};
+      members = '{38, 74};
+      foreach (groups[i]) begin
+        group_base[groups[i]] = 3 * i * slot_words(vt);
+        group_mfi[groups[i]] = 11 + 9 * i;
+      end
+      group_base[27] = 6 * slot_words(vt);
+      group_mfi[27] = 29;
+      check(expected_bound(6) == 38 && expected_bound(17) == 101, "bound switch plan: bound members not last on the bus");
+      configure();
+      wait_until(max_settled());
+      wait_rows(used_groups(), 2, $realtime + 300_000.0, "few groups before the justifications");
+      check_irq_status(7'h7F, 7'h00, "few groups before the justifications");
+      foreach (groups[i])
+        check_group_status(groups[i]);
+
+      // Flags set outside frame 2 are both taken in the next V3 round. Jumps are allowed only
+      // across the restarts.
+      if (framer.frame % 4 == 2)
+        wait (framer.frame % 4 == 3);
+      framer.justify(members[0], 1'b0);
+      framer.justify(members[1], 1'b1);
+      fork
+        justification_round(members[0], groups[0], rounds[0]);
+        justification_round(members[1], groups[1], rounds[1]);
+      join
+      plan_lag[members[0]]--;
+      plan_lag[members[1]]++;
+      foreach (groups[i])
+        mapper.jumps_until[groups[i]] = $realtime + 40_000.0;
+      note($sformatf("member %0d of group %0d justified negatively and member %0d of group %0d positively in round %0d",
+                     members[0], groups[0], members[1], groups[1], rounds[0]));
+
+      watched = 64'd0;
+      foreach (groups[i])
+        watched[groups[i]] = 1'b1;
+      wait_rows(watched, 5, $realtime + 400_000.0, "after the bound switches");
+      wait_rows(used_groups(), 2, $realtime + 100_000.0, "few groups after the bound switches");
+      foreach (groups[i]) begin
+        check_group_status(groups[i]);
+        check_restart_row(groups[i], rounds[i], i + 1);
+      end
+      check_irq_status(7'h7F, 7'h00, "after the bound switches");
+    endtask

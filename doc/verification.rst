@@ -395,20 +395,27 @@ which came in with the scan chains. Each survivor is answered as follows.
      - not answered; see below
      - survive
 
-On the RTL with the bound search after a justification, ``signoff run
---only design,bench,coverage,mutants`` (output ``build/signoff/check3``)
-caught 26 of 30 drawn mutants and 14 of 20 control mutants, against bars of 26
-and 14. Lines were covered at 98.63% (2,010 of 2,038) and branches at 97.91%
-(890 of 909), and the six runs took 35.0 s of simulation together. Two checks
-of zero_lag catch mutants in the bound search:
+On this RTL, ``signoff run --only lock,design,bench,coverage,mutants``
+(output ``build/signoff/mut4``, ten runs) caught 26 of 30 drawn mutants and
+14 of 20 control mutants, against bars of 26 and 14. Lines were covered at
+98.54% and branches at 98.14%, and the runs took 80 s of simulation
+together. These checks catch drawn mutants in the bound search and the
+tracker's held rows:
 
-- The exact restart row catches a bit of the search's least-delayed delay
-  taken into the restart pointer (row 311 against 310).
-- Group 3 is the group cut to one member that justifies and is disabled. The
-  drawn mutant that keeps a group wanted after its search found no writing
-  member changes bit 3 of the wanted vector only, so the stopped group must
-  be group 3. With it, group 3 is searched every other round, ahead of groups
-  29 and 30, which then restart at row 311 instead of 310.
+- zero_lag's exact restart row catches a bit of the search's least-delayed
+  delay taken into the restart pointer (row 311 against 310).
+- zero_lag's group 3 is the group cut to one member that justifies and is
+  disabled. The drawn mutant that keeps a group wanted after its search found
+  no writing member changes bit 3 of the wanted vector only, so the stopped
+  group must be group 3. With it, group 3 is searched every other round,
+  ahead of groups 29 and 30, which then restart at row 311 instead of 310.
+- justify_all's held-row check catches group 14's young row that never ages
+  (round_tick stuck at 0): the row is sent 38.2 us after its completion
+  against the 31.2 us allowed.
+- bound_switch catches the end of a bound operation signalled before its C4
+  cycle. The hold then ends a few cycles before the switch is committed, and
+  group 6 reads the row that its old bound member completed while held,
+  before member 11 has written its word of it (row 272, 8 of 24 bytes wrong).
 
 The drawn survivors are the tracker's generation of group 8 stuck at one, the
 overhead decode at the end of a row, the bank 1 read enable and the scan
@@ -422,22 +429,26 @@ be caught in flight. In zero_lag group 8's first member on the bus is member
 3, 12 bytes (about 16 clk cycles) after member 0, so no case of this bench
 reaches it.
 
-The control survivors are the scan abort outside CTL_RUN, the value that an
-abort gives the scan pipeline's first valid bit, the engine's ES_RD constant
-for the two justification flags, the case match of the read pointer at a scan
-commit (GROUP_STATUS of group 3 reads 0 with it as well) and the C4 term of
-the end of a bound operation, which only releases the hold a few cycles
-early. No case tried so far shows any of them, including the justifications
-in workload and vt15. The scan abort needs the context sweep to outlast the
-ingress reset, which the ring cannot arrange, because two ring writes are at
-least 3.84 us apart and the sweep of 336 entries takes about 3.3 us.
+The control survivors are these:
 
-bound_switch answers the last two. With only three groups running, the scan
-holds no bound of its own when the switches are committed, so a pointer taken
-at the switch from the scan's result restarts both groups at row 0 and they
-send no row for the rest of the run. A hold released a few cycles early lets
-group 6 read the row that its old bound member completed while held, before
-member 11 has written its word of it (row 272, 8 of 24 bytes wrong).
+- The scan abort outside CTL_RUN. It needs the context sweep to outlast the
+  ingress reset, which the ring cannot arrange, because two ring writes are
+  at least 3.84 us apart and the sweep of 336 entries takes about 3.3 us.
+- The value that an abort gives the scan pipeline's first valid bit, and the
+  engine's ES_RD constant for the two justification flags. No case tried so
+  far shows them.
+- The case match of the read pointer at an engine commit. bound_switch was
+  written for one reading of it, a bound switch that takes the scan's
+  ``bound_valid ? rp_next : 0`` as its restart pointer. With that change made
+  by hand both switching groups restart at row 0 and the run fails, but the
+  drawn mutant survives the run, so it changes something else. What it
+  changes has not been traced.
+- The egress reset's clear of group 22's young row with written_valid
+  inverted. An egress reset is a CONTROL bit that stays high until the next
+  ring write, at least 3.84 us. Its first cycle clears written_valid, so the
+  inverted term clears the young row one cycle later. The mutant shows only
+  when group 22 holds a young row that ripens in exactly that cycle, and no
+  run times an egress reset to a cycle.
 
 Run time
 --------

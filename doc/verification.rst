@@ -771,6 +771,17 @@ Not covered
   produces a stale write, so the generation survivor above stays.
 - A member that starts or stops writing while its group's bound search runs,
   which makes the search start again, is not run.
+- justify_steady catches the pass that ends as a justification is seen in
+  one cycle only. A change of the bench's or the chip's timing before
+  9.26 ms can move the justification off that cycle, and the run would then
+  pass on an RTL with the fault.
+- justify_all's held-row check judges groups 9 to 31. Groups 0 to 8 end
+  their bound search before their next completion, so a young row that never
+  aged would still be sent in time there.
+- bound_switch sees a hold released before the switch only in group 6, and
+  nothing forces the scan to be on an empty group at the switches.
+- mfi_change_vt15 is run by hand, outside sign-off's bench.
+- The Murphi models do not model the hold or the young rows.
 - A member resolved in pass 2 below the least delay becomes the least only
   at the next visit. For that visit the other members' out-of-range checks
   and the restart read pointer use pass 1's least.

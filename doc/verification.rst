@@ -453,59 +453,48 @@ The control survivors are these:
 Run time
 --------
 
-Measured with ``signoff run signoff/truckee_ddc.toml -j 2 --only
-lock,design,bench,coverage`` on the RTL with the fixes for design review L2 to
-L4, with the machine shared with other jobs (load average 11 to 14 on 15
-cores):
+Simulated time of each run in ``signoff run --only
+lock,design,bench,coverage,mutants`` on this RTL (output
+``build/signoff/mut4``):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Simulated (ms)
-     - Wall time (s)
    * - workload
-     - 9.9
-     - 8.4
+     - 10.0
    * - vt15
-     - 24.2
-     - 24.1
+     - 24.5
    * - zero_lag
-     - 11.2
-     - 9.5
+     - 12.7
    * - access
-     - 1.3
-     - 1.0
+     - 1.5
    * - mbist_exit
-     - 1.2
-     - 1.1
+     - 1.3
    * - passing_frames
-     - 1.1
-     - 1.2
+     - 1.3
    * - justify_all
-     - 9.2
-     - 7.8
+     - 10.2
+   * - mfi_change
+     - 23.3
+   * - justify_steady
+     - 9.8
+   * - bound_switch
+     - 9.1
+   * - mfi_change_vt15 (by hand, outside sign-off)
+     - 23.5
    * - mbist_status (fault bench, outside sign-off)
      - 5.0
-     - 4.1
 
-The six runs of the main bench took 45.3 s together, over the 40 s budget,
-and 53.4 s in a second run at a lower load. The two new runs take 2.2 to 3.4 s
-of that. The four older runs took 34.7 s at a load
-of about 10 on the previous revision, and 43 s here, so the excess comes mostly
-from the load. The fault bench is outside that budget, and
-``tb/run_fault_bench.sh`` takes about 25 s with its build. Nearly all of the time is the 16 ms
-multiframe: three of the vt15 checks cannot happen before the second alignment
-signal of their members, and every alignment costs 5.5 ms.
-
-The checks for the six faults of the next section add 1.2 ms of simulated time
-in all: access 1.4 ms, passing_frames 1.3 ms, workload 10.0 ms, zero_lag
-11.7 ms and vt15 24.4 ms, with mbist_exit unchanged. They reuse the aligned
-traffic of zero_lag and vt15, and the cases that need a member aligned 16 ms
-late sit in vt15, which waits for its second alignment signals anyway. With
-``--only design,bench`` on this RTL the six runs took 38.8 s of CPU time at a
-load of about 9, against 32.6 s for the previous revision measured just
-before at a load of about 5; the same bench took 32.5 s at the lower load.
+The ten runs of the main bench took 80 s together, with 6 jobs beside a
+layout run, twice the 40 s that sign-off asks for, so sign-off's gatesim and
+mutants take longer. mfi_change alone takes about 18 s on a quiet machine,
+and mfi_change_vt15 as long, which is why the VT1.5 run is left to be run by
+hand. The fault bench is outside that budget, and ``tb/run_fault_bench.sh``
+takes about 25 s with its build. Nearly all of the time is the 16 ms
+multiframe: every alignment costs 5.5 ms, and three of the vt15 checks and
+both MFI runs wait for a second alignment signal.
 
 Checks of the mended faults
 ---------------------------

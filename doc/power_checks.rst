@@ -340,32 +340,32 @@ sign-off's ir at 0.759%. SRAM power rests on the kit's typical Liberty
 (estimate). Excerpts, written by scripts/write_excerpts.sh, are in
 runs/rel10_power.txt.
 
-Results on run pass11
+Results on run pass12
 ---------------------
 
-Run pass11 (``make signoff`` on a clean clone of commit 43e4ece, with the
-pad straps put on the kit's grid before report and GDS; runs/pass11.rst)
-takes its activity from the workload run's full-load window, 8,498,679 to
-8,748,679 ns, where every member writes and the egress sends: 155.3 mW at
-the typical corner, against 125.1 mW over the whole run in rel10. ``make
-check-supply-em`` checked 1,969,828 grid segments and vias and 918,948
-cell-pin pieces and passes:
+Run pass12 (``make signoff`` on a clean clone of commit be9d531, with its
+sign-off at d49a76d; runs/pass12.rst) is the layout of this revision. Its
+sign-off fails on slack and electrical, which do not enter these checks.
+It takes its activity from the workload run's full-load window, 8,498,679
+to 8,748,679 ns, where every member writes and the egress sends: 156.0 mW
+at the typical corner. ``make check-supply-em`` checked 1,970,188 grid
+segments and vias and 927,597 cell-pin pieces and passes:
 
 =====================  ===============  ==========  =======================================
 Net and kind           Pieces checked   Over        Worst at 1.25 times
 =====================  ===============  ==========  =======================================
-VSS Metal1 rails       829,940          0           66.2%
-VDD Metal1 rails       906,574          0           64.5%
-Cell-pin pieces        918,948          0           VSS 86.2%, in a sg13g2_buf_16 (not judged)
-Worst other layer      (all)            0           VSS TopVia1 45.2%, VSS Metal5 34.7%
+VSS Metal1 rails       831,025          0           61.4%
+VDD Metal1 rails       905,849          0           54.8%
+Cell-pin pieces        927,597          0           VSS 75.7%, in a hold buffer (not judged)
+Worst other layer      (all)            0           VSS TopVia1 45.9%, VSS Metal5 35.2%
 Supply pads            12               0           8.7%, pad_vdd_north2
 =====================  ===============  ==========  =======================================
 
-Per-rail drop at 1.25 times the full-load power is 12.60 mV (1.050%) on VDD
-and 11.10 mV (0.925%) on VSS; sign-off's own ir check reads 0.840% (VDD)
-and 0.74% (VSS). The BIST window (``make ir-bist``, 11,141,877
-to 12,125,976 ns of the zero_lag run, all 13 SRAMs) drew 132.4 mW, with
-12.20 mV (1.017%) on VDD and 10.91 mV (0.909%) on VSS at 1.25 times and
-sign-off's ir at 0.813%. SRAM power rests on the kit's typical Liberty
+Per-rail drop at 1.25 times the full-load power is 11.66 mV (0.972%) on VDD
+and 11.05 mV (0.921%) on VSS; sign-off's own ir check reads 0.777% (VDD)
+and 0.737% (VSS). The BIST window (``make ir-bist``, 11,141,877 to
+12,125,976 ns of the zero_lag run, all 13 SRAMs) drew 133.2 mW, with 11.48
+mV (0.957%) on VDD and 10.88 mV (0.907%) on VSS at 1.25 times and
+sign-off's ir at 0.765%. SRAM power rests on the kit's typical Liberty
 (estimate). Excerpts, written by scripts/write_excerpts.sh, are in
-runs/pass11_power.txt.
+runs/pass12_power.txt.

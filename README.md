@@ -8,85 +8,112 @@ by its multiframe position, and sends each group's payload, re-interleaved in
 sequence order, to the mapper as 16-bit words tagged with the group number. It
 is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
-![Routed chip](doc/images/layout_pass11.png)
+![Routed chip](doc/images/layout_pass12.png)
 
-The picture is the signed-off database of run pass11, drawn by
-`scripts/layout_picture.tcl`; doc/images/layout.png is release 1.0's.
+The picture is run pass12's routed database, the layout of this revision,
+drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass11.png is run
+pass11's and doc/images/layout.png release 1.0's.
 
-**Run pass11 gives `SIGNOFF OPEN`: 28 of sign-off's checks pass, and the one
-open item is sign-off's routing top_layer row, a 'tool:' row on
-signoff/pending (below).** Every timing item passes in every mode and
-corner; DRC on the sealed and filled GDS has no marker and LVS passes. Supply
-electromigration, the specification's completion rule, passes at the
-workload's full-load window (`make check-supply-em`, worst 66.2% of the
-derated limit), as do IR per rail, the clock trunk, utilization, scan shift,
-the four-state reset simulation, EXTEST and memory BIST on the run's
-database.
+**Run pass12 gives `SIGNOFF FAIL`, so this revision is not signed off.**
+Slack and electrical fail: a func setup path of -0.213 ns from the fold
+pointer into the pending table, the egress outputs' hold at the fast corner
+(17 of 26 pads, worst -0.139 ns, egr_data[11]), the capture-mode strobe on
+egr_data[7] (-0.225 ns), and slew or capacitance on four nets of the
+pending table and one SRAM address pin. Both timing faults lie in the
+layout, not in the RTL's logic (runs/pass12.rst gives the paths and the
+repair they need). The other 26 checks pass, and routing is open only on
+its 'tool:' top_layer row. DRC on the sealed and filled GDS has no marker, LVS
+passes, and supply electromigration passes at the workload's full-load
+window (`make check-supply-em`, worst 61.4% of the derated limit), as do IR
+per rail, the clock trunk, utilization, scan shift, the four-state reset
+simulation, EXTEST and memory BIST. The last layout that sign-off passed,
+with only its 'tool:' row open, is run pass11, of the RTL before this
+revision's mends (runs/pass11.rst).
 
-This revision mends six faults that simulations of the chip from its pins
-found in release 1.0's RTL: group register reads while rows are granted,
-the bound member when a less-delayed member resolves later, the bound
-member after a pointer justification (a bound search now holds the group's
-rows for about a round), the MFI range check, ring frames sent closer than
-32 idle cycles, and GROUP_STATUS of a group that is not running. Each has a
-check in the testbench that failed before its mend (doc/verification.rst).
-The flow changes with it: the supply pad straps are cut into fingers on the
-kit's 5 nm grid for its slit rule, the flow times the egress pads against
-the capture-mode strobe, tie cells are shared so that the larger RTL still
-fits the locked die at 52.79%, and power, IR and supply EM are judged in
-the workload's full-load window.
+This revision mends four faults that simulations of the chip from its pins
+found in run pass11's RTL, each with a run in the testbench that fails on
+that RTL (doc/verification.rst, Checks of the mended faults):
 
-Run pass11 is `make signoff` on a clean clone of commit 43e4ece with one
-scripted stage added: `scripts/patch_pad_straps_pass11.tcl`, from commit
-f0663f7, put the pad straps of the routed ECO database on the kit's grid
-before report, GDS and sign-off, since 43e4ece's straps had edges off it.
-From f0663f7 on, the flow makes them on the grid at the floorplan, and the
-patch stays outside the build and CI. A clean layout of f0663f7, run to
-the routed ECO, gave a database whose DEF is byte for byte pass11's patched
-one. runs/pass11.rst keeps the record and runs/signoff.csv the run's
-figures. The core is 2,710 um square and the die
-3,430 um square. No release has been named on this revision; release 1.0
-(commit a3b7e23, run rel10, runs/rel10.rst) is the last release.
+- While a group waited for its bound search after a justification, the
+  tracker held back every row of the group, and with many groups justifying
+  in one V3 round the last ones lost rows at the largest spread. A row that
+  completes during the wait is now kept for three bus rounds at most
+  (justify_all).
+- A scan pass that ended as a justification was seen marked its group
+  dirty, and the next pass restarted the group (justify_steady).
+- A scan pass across justifications could judge a member at the end of the
+  range out of range and restart its group. Such a pass now drops its
+  updates and is repeated (justify_all).
+- The MFI range check accepted a wrong MFI within 16 bytes after an MFI
+  change. Each member now stores the 16 ms third of its MFI, and the check
+  compares those with no slack (mfi_change).
+
+A bound search whose group gains or loses a writing member while it runs is
+now run again. The flow, constraints and sign-off configuration have not
+changed since commit f0663f7.
+
+Run pass12 is `make signoff` on a clean clone of commit be9d531, whose
+sign-off ran on commit d49a76d (the same RTL, flow and configuration, with
+the new bench runs). `scripts/patch_pad_straps_pass11.tcl` put the pad
+straps of run pass11 (commit 43e4ece) on the kit's grid; it stays in the
+tree, outside the build and CI, and it runs at commit 43e4ece only, since
+the flow has made the straps on the grid since f0663f7. runs/pass12.rst
+keeps the record and runs/signoff.csv the run's figures. The core is 2,710
+um square and the die 3,430 um square. No release has been named on this
+revision; release 1.0 (commit a3b7e23, run rel10, runs/rel10.rst) is the
+last release.
 
 ## Targets and results
 
-Figures from run pass11 (layout of commit 43e4ece with the pad straps of
-f0663f7).
+Figures from run pass12 (layout of commit be9d531, sign-off at d49a76d).
+**Fail** marks a target that the run misses.
 
-| Target (specification) | Measured, run pass11 | Command |
+| Target (specification) | Measured, run pass12 | Command |
 |---|---|---|
 | Full STM-4 payload, throughput 100% | 100% | sign-off bench |
-| Setup at slow, clk 9.708 ns, 5% OCV | +0.260 ns worst in func | sign-off slack |
-| Capture-mode tester strobe on the egress pads | +0.096 ns (egr_data[7]) | sign-off slack |
-| Hold at every corner | +0.122 ns (bscan, fast); func +0.149 ns at fast; egress output hold +0.153 ns (egr_valid, fast) | sign-off slack |
-| Group tracker choice and advance in one cycle | +0.795 ns at slow, no exception | `make margins` |
-| egr_ready within its clk_div2 budget | +0.770 ns at slow | `make margins` |
-| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.578, +3.651, +12.715 ns (ring out; ring in +19.441) at slow | `make margins` |
-| Every signal pad in every mode | every timed pad positive at slow and fast; worst capture +0.096 ns (egr_data[7]), bscan hold +0.122 ns (ing_v1) | `make pad-timing` |
-| Clock slew 150 ps at typical | 120.0 ps worst | sign-off clocks |
-| Slew and capacitance limits | pass, 46 of 46; output pads' board pins 9,950 fF at slow against 10 pF | sign-off electrical |
+| Setup at slow, clk 9.708 ns, 5% OCV | **fail**: -0.213 ns in func (fold_ptr[4] to eng_k4_bits[0]; 2 endpoints) | sign-off slack |
+| Capture-mode tester strobe on the egress pads | **fail**: -0.225 ns (egr_data[7]) | sign-off slack |
+| Hold at every corner | **fail**: egress output hold -0.139 ns at fast (17 of 26 pads, egr_data[11]) and -0.098 ns at typical (5 pads); every other path positive, bscan +0.062 ns at fast | sign-off slack |
+| Group tracker choice and advance in one cycle | +1.070 ns at slow, no exception | `make margins` |
+| egr_ready within its clk_div2 budget | +0.155 ns at slow | `make margins` |
+| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.405, +4.100, +13.249 ns (ring out; ring in +19.501) at slow | `make margins` |
+| Every signal pad in every mode | **fail**: the egress outputs' hold at fast as above, egr_data[7]'s capture setup; every other timed pad positive | `make pad-timing` |
+| Clock slew 150 ps at typical | 120.9 ps worst | sign-off clocks |
+| Slew and capacitance limits | **fail**, 31 of 46: slew 2.572 ns against 2.507 ns and 314.9 fF against 300 fF in the pending table at slow, 0.385 ns against 0.38 ns at bank1's A_ADDR[7] at fast | sign-off electrical |
 | Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
-| Signals on Metal1 to Metal5 | pass, 71,185 routed nets (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
+| Signals on Metal1 to Metal5 | pass, 72,186 routed nets (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
 | Routing clean | no router violation, no open, no short | sign-off routing |
-| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 66.2%, VDD Metal1 64.5%; every layer, cut and pad within | `make check-supply-em` |
-| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.840% at 155.3 mW; VDD 1.050%, VSS 0.925%; memory-BIST window 132.4 mW: 0.813%; VDD 1.017%, VSS 0.909% | sign-off ir, `make report-ir`, `make ir-bist` |
+| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 61.4%, VDD Metal1 54.8%; every layer, cut and pad within | `make check-supply-em` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.777% at 156.0 mW; VDD 0.972%, VSS 0.921%; memory-BIST window 133.2 mW: 0.765%; VDD 0.957%, VSS 0.907% | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS 27 of 27 | sign-off drc, lvs |
-| Utilization 53% | 52.79% placed | `make report-utilization` |
-| Coverage, mutants | lines 98.63%, branches 97.91%; mutants 26 of 30 and 14 of 20 | sign-off coverage, mutants |
+| Utilization 53% | 52.93% placed | `make report-utilization` |
+| Coverage, mutants | lines 98.54%, branches 98.14%; mutants 26 of 30 and 14 of 20 | sign-off coverage, mutants |
 | Scan, reset, EXTEST, MBIST on the final netlist | all pass: scan shift, 1,331 reset checks, 1,233 EXTEST checks, MBIST clean and with a stuck bit in bank6 | `make scan-sim reset-xcheck extest-sim mbist-sim` |
 
 SRAM power, and every drop and current that it feeds, rests on the kit's
 typical Liberty of the SRAMs, so those figures are estimates. Power is
-155.3 mW at the typical corner over the full-load window (8,498,679 to
+156.0 mW at the typical corner over the full-load window (8,498,679 to
 8,748,679 ns of the workload run).
 
-Open (signoff/pending, runs/pass11.rst):
+Open (runs/pass12.rst, signoff/pending):
 
+- Slack and electrical fail on run pass12, as the table shows. The fold
+  pointer's decode met its timing in the first ECO round on the base run's
+  parasitics and missed it once the round's edits were routed, and the
+  second round repairs only hold at cell pins and pad setup. The egress
+  outputs' hold misses because clk_div2 reaches the egress registers 0.29 ns
+  earlier at fast than in pass11, where two buffers on the clk spine lay in
+  front of the divider's leaf, while the egr_clk spur is unchanged. A timing
+  trial on the run's database shows that upsizing two cells clears the
+  setup path and that delay cells in front of the pads clear 12 of the 17
+  pads; the rest, and egr_data[7]'s capture window, need a fixed delay on
+  the egress clocks in the flow. A third ECO round and a new sign-off are
+  the next step.
 - Sign-off's routing top_layer counts the 52 ports' terminals on the bond
   pads (TopMetal2), as its documentation says ports count. Every signal wire
   is on Metal2 to Metal5, which `make check-routing-layers` checks in its
-  place. Tried again with signoff 1.6d on pass6 to pass9, rel10, rel101 and
-  pass11.
+  place. Tried again with signoff 1.6d on pass6 to pass9, rel10, rel101,
+  pass11 and pass12.
 - The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
   have no result on this layout. On pass10b's GDS (the same layout before the
   straps were put on the grid) every part but one had no marker other than
@@ -104,14 +131,15 @@ The test command, which CI runs, is
 It runs `signoff run signoff/truckee_ddc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
-the four-state reset simulation. It took 34 minutes with `JOBS=6` on a clean
-checkout in an empty environment (`env -i`, empty HOME), as CI runs it.
+the four-state reset simulation. It took 37 minutes with the default
+`JOBS=8` on a clean checkout of commit d49a76d in an empty environment
+(`env -i`, empty HOME), as CI runs it, beside a layout run.
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and
 `make signoff` runs the whole sign-off and writes its figures to
-runs/signoff.csv (64 minutes on 8 cores in run pass11; on a clean checkout it
-first builds the chip, about 3 h in run pass11). A sign-off
+runs/signoff.csv (76 minutes on 8 cores in run pass12; on a clean checkout it
+first builds the chip, about 3 h in run pass12). A sign-off
 takes up to 18 GB: never run two side by side on a 47 GB machine. The project's own
 checks on the routed chip are `make check-trunk`, `check-routing-layers`,
 `scan-sim`, `reset-xcheck`, `extest-sim`, `mbist-sim`, `bsdl-check`,

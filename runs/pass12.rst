@@ -7,8 +7,8 @@ found by simulations of the chip from its pins on run pass11's RTL. It is
 build/ on an empty folder, started at 05:31. The flow's inputs (rtl/,
 constraints/, flow/, scripts/, mk/, the Makefile and signoff/) are the same
 from be9d531 to d49a76d, which adds only the bench runs and documents. The
-clone was brought to d49a76d at 07:00, during the routed ECO and before
-sign-off started, so sign-off judged the ten bench runs.
+clone was brought to d49a76d at about 06:48, during the base run's report
+and long before sign-off started, so sign-off judged the ten bench runs.
 
 The RTL
 -------

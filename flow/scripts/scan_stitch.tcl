@@ -185,11 +185,49 @@ proc scan_output_net {inst} {
   return $net
 }
 
+# A chain ends on its flop nearest its scan-out mux, so that the path from the
+# last flop to the egress pad, which the capture strobe times (capture.sdc),
+# is a short wire. The snake's own end can lie far inside the band: in run
+# pass12 chain 7 ended 1.46 mm from its mux behind two repeaters, and its
+# capture slack was -0.225 ns. Flops of a synchronizer stay where they are.
+proc scan_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc scan_end_near {members mux} {
+  set paired {}
+  foreach inst $members {
+    set partner [scan_partner [$inst getName]]
+    if {$partner ne ""} {
+      dict set paired [$inst getName] 1
+      dict set paired [$partner getName] 1
+    }
+  }
+  set best ""
+  foreach inst $members {
+    if {[dict exists $paired [$inst getName]]} continue
+    set distance [scan_distance $inst $mux]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan stitch: no flop outside a synchronizer to end the chain at [$mux getName]"
+  }
+  return [list {*}[lsearch -all -inline -not -exact $members $best] $best]
+}
+
 set records {}
 foreach chain $chains in_entry $scan_in_pads out_entry $scan_out_muxes {
   lassign $chain clock members
   lassign $in_entry - pad scan_in
   lassign $out_entry - mux scan_out
+  set members [scan_end_near $members $mux]
+  puts [format "scan stitch: %s ends at %s, %.1f um from %s" $clock [[lindex $members end] getName] \
+    [expr {[scan_distance [lindex $members end] $mux] / double($scan_dbu)}] [$mux getName]]
   set previous [[$pad findITerm p2c] getNet]
   foreach inst $members {
     [$inst findITerm SCD] connect $previous

@@ -175,11 +175,12 @@ open in test mode. The clk flops are cut into eight bands of equal count by
 height, and each chain snakes east and west through an odd number of rows about
 30 um high, so that it starts at the west edge, where its scan-in pad is, and
 runs east. The ing_clk and ring_clk chains snake through their own flops the
-same way. Each chain then ends on its flop nearest its scan-out mux (outside a
-synchronizer), since the capture strobe times the path from the last flop
-through the mux to the pad: in run pass12 the snake's own end of chain 7 lay
-1.46 mm from its mux behind two repeaters, and that path missed the strobe by
-0.225 ns. Chains take the scan-in pads
+same way. Each chain then ends on the flop of its clock nearest its scan-out
+mux (outside a synchronizer), taken from whichever chain held it, since the
+capture strobe times the path from the last flop through the mux to the pad: in
+run pass12 the snake's own end of chain 7 lay 1.46 mm from its mux behind two
+repeaters, and that path missed the strobe by 0.225 ns. Chains take the scan-in
+pads
 (ing_data[7:0], ing_dp, ing_spe) and the scan-out muxes of egr_data[9:0] in
 order of height. A synchronizer's stages stay together, first stage ahead of the
 second, so that no chain ends on a first stage.

@@ -185,49 +185,68 @@ proc scan_output_net {inst} {
   return $net
 }
 
-# A chain ends on its flop nearest its scan-out mux, so that the path from the
-# last flop to the egress pad, which the capture strobe times (capture.sdc),
-# is a short wire. The snake's own end can lie far inside the band: in run
-# pass12 chain 7 ended 1.46 mm from its mux behind two repeaters, and its
-# capture slack was -0.225 ns. Flops of a synchronizer stay where they are.
+# A chain ends on the flop of its clock nearest its scan-out mux, taken from
+# whichever chain held it, so that the path from the last flop to the egress
+# pad, which the capture strobe times (capture.sdc), is a short wire. The
+# snake's own end can lie far inside the band: in run pass12 chain 7 ended
+# 1.46 mm from its mux behind two repeaters, and its capture slack was -0.225
+# ns. Flops of a synchronizer stay where they are, and each chain keeps the
+# rest of its order.
 proc scan_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc scan_end_near {members mux} {
-  set paired {}
-  foreach inst $members {
+set paired {}
+foreach chain $chains {
+  foreach inst [lindex $chain 1] {
     set partner [scan_partner [$inst getName]]
     if {$partner ne ""} {
       dict set paired [$inst getName] 1
       dict set paired [$partner getName] 1
     }
   }
+}
+set taken {}
+set chain_ends {}
+foreach chain $chains out_entry $scan_out_muxes {
+  set clock [lindex $chain 0]
+  set mux [lindex $out_entry 1]
   set best ""
-  foreach inst $members {
-    if {[dict exists $paired [$inst getName]]} continue
-    set distance [scan_distance $inst $mux]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  foreach other $chains {
+    if {[lindex $other 0] ne $clock} continue
+    foreach inst [lindex $other 1] {
+      if {[dict exists $paired [$inst getName]] || [dict exists $taken [$inst getName]]} continue
+      set distance [scan_distance $inst $mux]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
-    error "scan stitch: no flop outside a synchronizer to end the chain at [$mux getName]"
+    error "scan stitch: no $clock flop outside a synchronizer to end the chain at [$mux getName]"
   }
-  return [list {*}[lsearch -all -inline -not -exact $members $best] $best]
+  dict set taken [$best getName] 1
+  lappend chain_ends $best
+  puts [format "scan stitch: %s chain to %s ends at %s, %.1f um from the mux" $clock [lindex $out_entry 2] \
+    [$best getName] [expr {$best_distance / double($scan_dbu)}]]
 }
+set chains [lmap chain $chains end $chain_ends {
+  lassign $chain clock members height
+  set members [lmap inst $members {
+    if {[dict exists $taken [$inst getName]]} continue
+    set inst
+  }]
+  list $clock [list {*}$members $end] $height
+}]
 
 set records {}
 foreach chain $chains in_entry $scan_in_pads out_entry $scan_out_muxes {
   lassign $chain clock members
   lassign $in_entry - pad scan_in
   lassign $out_entry - mux scan_out
-  set members [scan_end_near $members $mux]
-  puts [format "scan stitch: %s ends at %s, %.1f um from %s" $clock [[lindex $members end] getName] \
-    [expr {[scan_distance [lindex $members end] $mux] / double($scan_dbu)}] [$mux getName]]
   set previous [[$pad findITerm p2c] getNet]
   foreach inst $members {
     [$inst findITerm SCD] connect $previous

@@ -3,21 +3,27 @@
 # The first (flow/scripts/eco_timing.tcl) repairs setup, hold, slew and
 # capacitance with the resizer and writes the eco1 variant. Sign-off then
 # extracts eco1, the chip is timed mode by mode as sign-off times it
-# (flow/scripts/eco_signoff_find.tcl), and the second round
-# (flow/scripts/eco_signoff.tcl) adds a delay cell or a pad buffer at each
-# endpoint still within its margin. The flow then reports and streams the eco
-# variant, which is the chip that is finished, checked and handed off.
+# (flow/scripts/eco_signoff_find.tcl), which also times the swaps, buffers and
+# pad delay cells that would mend what is left, and the second round
+# (flow/scripts/eco_signoff.tcl) makes them: larger cells on setup paths and
+# at pins near their slew or capacitance limit, a buffer where no larger cell
+# does, a delay cell in front of each output pad short of hold, and a delay
+# cell in front of every other endpoint short of hold. The flow then reports
+# and streams the eco variant, which is the chip that is finished, checked and
+# handed off.
 ECO_BASE    := build/flow/results/ihp-sg13g2/truckee_ddc/base
 ECO_FIRST   := build/flow/results/ihp-sg13g2/truckee_ddc/eco1
 ECO_RESULTS := build/flow/results/ihp-sg13g2/truckee_ddc/eco
 ECO_WORK    := build/eco
 ECO_THREADS ?= 8
-# The second round's margins in ns: hold at fast and pad-output setup at slow
-# that an endpoint must reach, and the setup at slow in every mode that an
-# endpoint must keep to take a delay cell.
+# The second round's margins in ns: hold at fast and setup at slow that an
+# endpoint must reach, and the setup at slow in every mode that an endpoint
+# other than a port must keep to take a delay cell; and the fraction of its
+# slew or capacitance limit that a pin must keep.
 ECO_HOLD_TARGET  := 0.05
 ECO_SETUP_TARGET := 0.05
 ECO_SETUP_ROOM   := 1.0
+ECO_LIMIT_MARGIN := 0.1
 ECO_MODES   := func shift capture bist bscan
 ECO_LISTS   := $(foreach m,$(ECO_MODES),$(ECO_WORK)/find/$(m)_slow.tsv $(ECO_WORK)/find/$(m)_fast.tsv)
 
@@ -45,14 +51,15 @@ $(ECO_WORK)/signoff_eco1/parasitics/slow_1p08V_125C.spef: $(ECO_FIRST)/6_final.o
 	test -s $@ && test -s $(ECO_WORK)/signoff_eco1/parasitics/fast_1p32V_m40C.spef
 
 # One list a mode and corner: setup at slow within 1 ns, hold at fast within
-# 0.1 ns. Each session takes one thread; the second round makes the ten lists
-# five at a time.
+# 0.1 ns, and the timed repairs. Each session takes one thread; the second
+# round makes the ten lists five at a time.
 $(ECO_WORK)/find/%.tsv: $(ECO_WORK)/signoff_eco1/parasitics/slow_1p08V_125C.spef flow/scripts/eco_signoff_find.tcl constraints/*.sdc
 	mkdir -p $(ECO_WORK)/find
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	if [ $$corner = slow ]; then bound=1.0; else bound=0.1; fi; \
 	ECO_ODB=$(ECO_FIRST)/6_final.odb ECO_SPEF_DIR=$(ECO_WORK)/signoff_eco1/parasitics \
 	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SLACK_MAX=$$bound ECO_REPORT=$@.part \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) \
 	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_signoff_find.tcl \
 	  > $(ECO_WORK)/find/$*.log 2>&1 || { tail -30 $(ECO_WORK)/find/$*.log; exit 1; }
 	grep -q "^eco find: $$(echo $* | cut -d_ -f1) " $(ECO_WORK)/find/$*.log

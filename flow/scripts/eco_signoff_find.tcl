@@ -182,8 +182,10 @@ if {$corner eq "slow"} {
 
 # SLEW AND CAPACITANCE
 # Pins within ECO_LIMIT_MARGIN of their limit, from the checks' own report of
-# the worst 500 pins of each kind. Pad pins are left out: sign-off takes the
-# output pads' board load above their Liberty limit. Each pin's driver takes
+# the worst 500 pins of each kind. The pads' bond-pad pins are left out, since
+# sign-off takes the output pads' board load above their Liberty limit; their
+# core-side pins are not (pass12's eco1 had pad_egr_par/c2p_en at 2.522 ns
+# against 2.5 ns). Each pin's driver takes
 # the smallest larger cell that brings it inside the margin.
 proc eco_limit_report {kind {net ""}} {
   sta::redirect_string_begin
@@ -226,7 +228,8 @@ foreach kind {slew capacitance} {
     if {$value <= (1.0 - $limit_margin) * $limit} continue
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1} continue
-    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_property $pin lib_pin_name] eq "pad"} continue
     if {[get_property $pin direction] eq "output"} {
       set driver $pin
     } else {

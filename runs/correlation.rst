@@ -77,6 +77,20 @@ Fixes
   where that sign-off read -0.016 ns (3 endpoints) and -0.013 ns. Its delay cells and
   pad buffers (flow/scripts/eco_signoff.tcl) are chosen on those figures,
   not on placement estimates.
+- Since run pass13 the same sessions also time each repair of the second
+  round before it is made: a larger cell on a setup path below 0.05 ns, a
+  larger cell or a buffer at a pin within 10% of its slew or capacitance
+  limit, and three delay cells in front of each output pad, whose setup and
+  hold are read with each. The pad trials put the cell in front of the pad's
+  core-side pin, and the round puts it on the pin of the hold path with the
+  most setup room. In trial eco13 (the second round of commit bc86a5d run
+  by hand on pass12's eco1 with sign-off's parasitics of it; its database
+  is not kept), the trials' hold at fast matched the routed
+  figure after sign-off's extraction within 0.01 ns (egr_data[11]: 0.0973
+  ns in the sd3 trial at the pad, 0.1029 ns routed in front of the boundary
+  mux), and sign-off's slack check of that database read hold +0.056 ns
+  worst and every setup item positive but the capture strobe of
+  egr_data[7] (-0.186 ns), which the scan stitch then addressed.
 
 A flow-only slew limit of 0.8 ns in the SDC, tried first, made the
 timing-driven placer stop on an assertion in OpenSTA's required-time search

@@ -83,9 +83,10 @@ Fixes
   limit, and three delay cells in front of each output pad, whose setup and
   hold are read with each. The pad trials put the cell in front of the pad's
   core-side pin, and the round puts it on the pin of the hold path with the
-  most setup room. In trial eco13 (the second round of commit bc86a5d run
-  by hand on pass12's eco1 with sign-off's parasitics of it; its database
-  is not kept), the trials' hold at fast matched the routed
+  most setup room. In trial eco13 (a draft of that round run by hand on
+  pass12's eco1 with sign-off's parasitics of it, which gave every short
+  pad a sg13g2_dlygate4sd3_1 where bc86a5d takes the smallest cell that
+  meets the target; its database is not kept), the trials' hold at fast matched the routed
   figure after sign-off's extraction within 0.01 ns (egr_data[11]: 0.0973
   ns in the sd3 trial at the pad, 0.1029 ns routed in front of the boundary
   mux), and sign-off's slack check of that database read hold +0.056 ns

@@ -349,11 +349,13 @@ Figures of run pass11
 These figures come from run pass11, the layout of commit 43e4ece with the
 pad straps of f0663f7 put on the kit's grid, and its ``make signoff``
 (runs/pass11.rst), the last layout that sign-off passed. Its RTL is the one
-before this revision's mends. The layout of this revision, run pass12,
-fails sign-off on slack and electrical: among its pads, 17 egress outputs
-miss hold at the fast corner by up to 0.139 ns and egr_data[7] misses the
-capture strobe by 0.225 ns (runs/pass12.rst, runs/pass12_pad_timing.txt),
-so its figures are not given here. No release has been named on either;
+before this revision's mends. The first layout of this revision, run
+pass12, failed sign-off on slack and electrical (runs/pass12.rst). The
+second, run pass13, gives the same verdict as pass11, with routing open on
+its 'tool:' row alone; its figures are in runs/pass13.rst and its pad
+timing in runs/pass13_pad_timing.txt (egress output hold at fast +0.037 ns
+at worst, capture strobe +0.439 ns at worst), and this note's figures have
+not yet been brought to it. No release has been named on any of these;
 release 1.0's figures are in runs/rel10.rst.
 
 Sign-off

@@ -369,3 +369,39 @@ mV (0.957%) on VDD and 10.88 mV (0.907%) on VSS at 1.25 times and
 sign-off's ir at 0.765%. SRAM power rests on the kit's typical Liberty
 (estimate). Excerpts, written by scripts/write_excerpts.sh, are in
 runs/pass12_power.txt.
+
+Results on run pass13
+---------------------
+
+Run pass13 (``make signoff`` on a clean clone of commit f9184d0, brought to
+0355b65 before the routed ECO; runs/pass13.rst) is the layout of this
+revision, and its sign-off passes every check but routing's 'tool:'
+top_layer row. It takes its activity from the same full-load window,
+8,498,679 to 8,748,679 ns: 155.8 mW at the typical corner. ``make
+check-supply-em`` checked 1,955,101 grid segments and vias and 932,379
+cell-pin pieces and passes:
+
+=====================  ===============  ==========  =======================================
+Net and kind           Pieces checked   Over        Worst at 1.25 times
+=====================  ===============  ==========  =======================================
+VSS Metal1 rails       827,835          0           84.5%, at (2558 to 2569, 1648.1) um
+VDD Metal1 rails       893,952          0           50.1%
+Cell-pin pieces        932,379          1           VSS 142.9%, in a decap cell's pin (not judged)
+Worst other layer      (all)            0           VSS TopVia1 45.7%, VSS Metal5 35.1%
+Supply pads            12               0           8.7%, pad_vdd_north2
+=====================  ===============  ==========  =======================================
+
+The worst rail piece lies beside clkload79, whose VSS pin at (2527.0,
+1648.5) um is also the rail's worst drop; the cell-pin piece over the limit
+is in the Metal1 pin of the decap cell FILLER_340_4601 beside it, whose own
+current is 0, so it carries rail current that the analysis passes through
+the pin (In-pin pieces, above). pass12's worst rail piece was 61.4%.
+
+Per-rail drop at 1.25 times the full-load power is 12.58 mV (1.048%) on VDD
+and 11.86 mV (0.988%) on VSS; sign-off's own ir check reads 0.839% (VDD)
+and 0.791% (VSS). The BIST window (``make ir-bist``, 11,141,877 to
+12,125,976 ns of the zero_lag run, all 13 SRAMs) drew 133.0 mW, with 12.25
+mV (1.021%) on VDD and 11.78 mV (0.981%) on VSS at 1.25 times and
+sign-off's ir at 0.817%. SRAM power rests on the kit's typical Liberty
+(estimate). Excerpts, written by scripts/write_excerpts.sh, are in
+runs/pass13_power.txt.

@@ -8,27 +8,23 @@ by its multiframe position, and sends each group's payload, re-interleaved in
 sequence order, to the mapper as 16-bit words tagged with the group number. It
 is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
-![Routed chip](doc/images/layout_pass12.png)
+![Routed chip](doc/images/layout_pass13.png)
 
-The picture is run pass12's routed database, the layout of this revision,
-drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass11.png is run
-pass11's and doc/images/layout.png release 1.0's.
+The picture is run pass13's routed database, the layout of this revision,
+drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass12.png and
+layout_pass11.png are runs pass12's and pass11's, and doc/images/layout.png
+release 1.0's.
 
-**Run pass12 gives `SIGNOFF FAIL`, so this revision is not signed off.**
-Slack and electrical fail: a func setup path of -0.213 ns from the fold
-pointer into the pending table, the egress outputs' hold at the fast corner
-(17 of 26 pads, worst -0.139 ns, egr_data[11]), the capture-mode strobe on
-egr_data[7] (-0.225 ns), and slew or capacitance on four nets of the
-pending table and one SRAM address pin. Both timing faults lie in the
-layout, not in the RTL's logic (runs/pass12.rst gives the paths and the
-repair they need). The other 26 checks pass, and routing is open only on
-its 'tool:' top_layer row. DRC on the sealed and filled GDS has no marker, LVS
-passes, and supply electromigration passes at the workload's full-load
-window (`make check-supply-em`, worst 61.4% of the derated limit), as do IR
-per rail, the clock trunk, utilization, scan shift, the four-state reset
-simulation, EXTEST and memory BIST. The last layout that sign-off passed,
-with only its 'tool:' row open, is run pass11, of the RTL before this
-revision's mends (runs/pass11.rst).
+**Run pass13 gives `SIGNOFF OPEN`: 28 checks pass, and routing is open only
+on its 'tool:' top_layer row, as in run pass11, the last layout signed off
+before this revision.** Only `SIGNOFF PASS` is signed off, and that row
+stays open until the command counts the ports' bond-pad terminals apart from
+wiring (below). Setup is +0.105 ns at slow and hold +0.037 ns at fast, no pin
+is over its slew or capacitance limit, DRC on the sealed and filled GDS has
+no marker, LVS passes, and supply electromigration passes at the workload's
+full-load window (`make check-supply-em`, worst 84.5% of the derated limit),
+as do IR per rail, the clock trunk, utilization, scan shift, the four-state
+reset simulation, EXTEST and memory BIST.
 
 This revision mends four faults that simulations of the chip from its pins
 found in run pass11's RTL, each with a run in the testbench that fails on
@@ -49,42 +45,55 @@ that RTL (doc/verification.rst, Checks of the mended faults):
   compares those with no slack (mfi_change).
 
 A bound search whose group gains or loses a writing member while it runs is
-now run again. The flow, constraints and sign-off configuration have not
-changed since commit f0663f7.
+now run again. The first layout of this RTL, run pass12 (runs/pass12.rst),
+failed slack and electrical, and two flow changes followed; the constraints
+and the sign-off configuration have not changed since commit f0663f7:
 
-Run pass12 is `make signoff` on a clean clone of commit be9d531, whose
-sign-off ran on commit d49a76d (the same RTL, flow and configuration, with
-the new bench runs). `scripts/patch_pad_straps_pass11.tcl` put the pad
-straps of run pass11 (commit 43e4ece) on the kit's grid; it stays in the
-tree, outside the build and CI, and it runs at commit 43e4ece only, since
-the flow has made the straps on the grid since f0663f7. runs/pass12.rst
-keeps the record and runs/signoff.csv the run's figures. The core is 2,710
-um square and the die 3,430 um square. No release has been named on this
-revision; release 1.0 (commit a3b7e23, run rel10, runs/rel10.rst) is the
-last release.
+- Each scan chain ends on the flop of its clock nearest its scan-out mux
+  (flow/scripts/scan_stitch.tcl), so that the path that the capture strobe
+  times from the last flop to its egress pad is a short wire. In pass12
+  chain 7 ended 1.46 mm from its mux and missed the strobe by 0.225 ns; in
+  pass13 the eight clk chains end 21 to 141 um from theirs.
+- The routed ECO's second round times its repairs on sign-off's parasitics
+  of the first round before it makes them (mk/eco.mk): larger cells on
+  setup paths below 0.05 ns and at pins within 10% of their slew or
+  capacitance limit, a buffer where no larger cell does, and in front of
+  each egress pad short of hold the smallest delay cell that meets 0.05 ns,
+  on the pin with the most setup room. This replaces the incidental clock
+  buffering that the egress hold window rested on in pass11.
+
+Run pass13 is `make signoff` on a clean clone of commit f9184d0, brought to
+commit 0355b65 during the base run's detailed routing, before any stage that
+the change reads (runs/pass13.rst). `scripts/patch_pad_straps_pass11.tcl`
+put the pad straps of run pass11 (commit 43e4ece) on the kit's grid; it
+stays in the tree, outside the build and CI, and it runs at commit 43e4ece
+only, since the flow has made the straps on the grid since f0663f7.
+runs/pass13.rst keeps the record and runs/signoff.csv the run's figures. The
+core is 2,710 um square and the die 3,430 um square. No release has been
+named on this revision; release 1.0 (commit a3b7e23, run rel10,
+runs/rel10.rst) is the last release.
 
 ## Targets and results
 
-Figures from run pass12 (layout of commit be9d531, sign-off at d49a76d).
-**Fail** marks a target that the run misses.
+Figures from run pass13 (layout and sign-off of commit 0355b65).
 
-| Target (specification) | Measured, run pass12 | Command |
+| Target (specification) | Measured, run pass13 | Command |
 |---|---|---|
 | Full STM-4 payload, throughput 100% | 100% | sign-off bench |
-| Setup at slow, clk 9.708 ns, 5% OCV | **fail**: -0.213 ns in func (fold_ptr[4] to eng_k4_bits[0]; 2 endpoints) | sign-off slack |
-| Capture-mode tester strobe on the egress pads | **fail**: -0.225 ns (egr_data[7]) | sign-off slack |
-| Hold at every corner | **fail**: egress output hold -0.139 ns at fast (17 of 26 pads, egr_data[11]) and -0.098 ns at typical (5 pads); every other path positive, bscan +0.062 ns at fast | sign-off slack |
-| Group tracker choice and advance in one cycle | +1.070 ns at slow, no exception | `make margins` |
-| egr_ready within its clk_div2 budget | +0.155 ns at slow | `make margins` |
-| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.405, +4.100, +13.249 ns (ring out; ring in +19.501) at slow | `make margins` |
-| Every signal pad in every mode | **fail**: the egress outputs' hold at fast as above, egr_data[7]'s capture setup; every other timed pad positive | `make pad-timing` |
-| Clock slew 150 ps at typical | 120.9 ps worst | sign-off clocks |
-| Slew and capacitance limits | **fail**, 31 of 46: slew 2.572 ns against 2.507 ns and 314.9 fF against 300 fF in the pending table at slow, 0.385 ns against 0.38 ns at bank1's A_ADDR[7] at fast | sign-off electrical |
+| Setup at slow, clk 9.708 ns, 5% OCV | +0.105 ns (func, capture, bist, bscan; fold_ptr[1] to eng_j_valid) | sign-off slack |
+| Capture-mode tester strobe on the egress pads | +0.439 ns worst (egr_data[3]); egr_data[7] +1.164 ns | `make pad-timing` |
+| Hold at every corner | +0.037 ns at fast (egr_tag[0], func and bist); +0.168 ns at typical | sign-off slack |
+| Group tracker choice and advance in one cycle | +1.109 ns at slow, no exception | `make margins` |
+| egr_ready within its clk_div2 budget | +0.192 ns at slow | `make margins` |
+| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.573, +4.040, +13.423 ns (ring out; ring in +19.584) at slow | `make margins` |
+| Every signal pad in every mode | every timed pad positive at slow and fast | `make pad-timing` |
+| Clock slew 150 ps at typical | 95.0 ps worst | sign-off clocks |
+| Slew and capacitance limits | no pin over, 46 of 46 items | sign-off electrical |
 | Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
-| Signals on Metal1 to Metal5 | pass, 72,186 routed nets (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
+| Signals on Metal1 to Metal5 | pass, 72,092 routed nets (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
 | Routing clean | no router violation, no open, no short | sign-off routing |
-| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 61.4%, VDD Metal1 54.8%; every layer, cut and pad within | `make check-supply-em` |
-| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.777% at 156.0 mW; VDD 0.972%, VSS 0.921%; memory-BIST window 133.2 mW: 0.765%; VDD 0.957%, VSS 0.907% | sign-off ir, `make report-ir`, `make ir-bist` |
+| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 84.5%, VDD Metal1 50.1%; every layer, cut and pad within | `make check-supply-em` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.839% at 155.8 mW; VDD 1.048%, VSS 0.988%; memory-BIST window 133.0 mW: 0.817%; VDD 1.021%, VSS 0.981% | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS 27 of 27 | sign-off drc, lvs |
 | Utilization 53% | 52.93% placed | `make report-utilization` |
 | Coverage, mutants | lines 98.54%, branches 98.14%; mutants 26 of 30 and 14 of 20 | sign-off coverage, mutants |
@@ -92,33 +101,24 @@ Figures from run pass12 (layout of commit be9d531, sign-off at d49a76d).
 
 SRAM power, and every drop and current that it feeds, rests on the kit's
 typical Liberty of the SRAMs, so those figures are estimates. Power is
-156.0 mW at the typical corner over the full-load window (8,498,679 to
+155.8 mW at the typical corner over the full-load window (8,498,679 to
 8,748,679 ns of the workload run).
 
-Open (runs/pass12.rst, signoff/pending):
+Open (runs/pass13.rst, signoff/pending):
 
-- Slack and electrical fail on run pass12, as the table shows. The fold
-  pointer's decode met its timing in the first ECO round on the base run's
-  parasitics and missed it once the round's edits were routed, and the
-  second round repairs only hold at cell pins and pad setup. The egress
-  outputs' hold misses because clk_div2 reaches the egress registers 0.29 ns
-  earlier at fast than in pass11, where two buffers on the clk spine lay in
-  front of the divider's leaf, while the egr_clk spur is unchanged. A timing
-  trial on the run's database shows that upsizing two cells clears the
-  setup path and that delay cells in front of the pads clear 12 of the 17
-  pads; the rest, and egr_data[7]'s capture window, need a fixed delay on
-  the egress clocks in the flow. A third ECO round and a new sign-off are
-  the next step.
 - Sign-off's routing top_layer counts the 52 ports' terminals on the bond
   pads (TopMetal2), as its documentation says ports count. Every signal wire
   is on Metal2 to Metal5, which `make check-routing-layers` checks in its
   place. Tried again with signoff 1.6d on pass6 to pass9, rel10, rel101,
-  pass11 and pass12.
+  pass11, pass12 and pass13.
 - The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
-  have no result on this layout. On pass10b's GDS (the same layout before the
-  straps were put on the grid) every part but one had no marker other than
-  the Offgrid markers now mended; the front-end part did not end in 2 h 20
-  min and was stopped (runs/pass11.rst).
+  have no result on this layout. On pass10b's GDS (the same pad ring and
+  grid before the straps were put on the grid) every part but one had no
+  marker other than the Offgrid markers now mended; the front-end part did
+  not end in 2 h 20 min and was stopped (runs/pass11.rst).
+- The integration note's figures are still run pass11's; pass13's are in
+  runs/pass13.rst. The Murphi models (`make model`) were not run again on
+  this revision.
 
 runs/correlation.rst explains the flow's correlation with sign-off.
 
@@ -131,15 +131,16 @@ The test command, which CI runs, is
 It runs `signoff run signoff/truckee_ddc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
-the four-state reset simulation. It took 37 minutes with the default
-`JOBS=8` on a clean checkout of commit d49a76d in an empty environment
-(`env -i`, empty HOME), as CI runs it, beside a layout run.
+the four-state reset simulation. It took 34 minutes with `JOBS=6` on a
+clean checkout of commit db31fb3 in an empty environment (`env -i`, empty
+HOME), as CI runs it, beside a layout run (37 minutes with the default
+`JOBS=8` on commit d49a76d).
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and
 `make signoff` runs the whole sign-off and writes its figures to
-runs/signoff.csv (76 minutes on 8 cores in run pass12; on a clean checkout it
-first builds the chip, about 3 h in run pass12). A sign-off
+runs/signoff.csv (75 minutes on 8 cores in run pass13; on a clean checkout it
+first builds the chip, about 3 h in run pass13). A sign-off
 takes up to 18 GB: never run two side by side on a 47 GB machine. The project's own
 checks on the routed chip are `make check-trunk`, `check-routing-layers`,
 `scan-sim`, `reset-xcheck`, `extest-sim`, `mbist-sim`, `bsdl-check`,

@@ -16,8 +16,8 @@ layout_pass11.png are runs pass12's and pass11's, and doc/images/layout.png
 release 1.0's.
 
 **Run pass13 gives `SIGNOFF OPEN`: 28 checks pass, and routing is open only
-on its 'tool:' top_layer row, as in run pass11, the last layout signed off
-before this revision.** Only `SIGNOFF PASS` is signed off, and that row
+on its 'tool:' top_layer row, the same verdict as run pass11's, the layout
+before this revision's mends.** Only `SIGNOFF PASS` is signed off, and that row
 stays open until the command counts the ports' bond-pad terminals apart from
 wiring (below). Setup is +0.105 ns at slow and hold +0.037 ns at fast, no pin
 is over its slew or capacitance limit, DRC on the sealed and filled GDS has

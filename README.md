@@ -131,10 +131,10 @@ The test command, which CI runs, is
 It runs `signoff run signoff/truckee_ddc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
-the four-state reset simulation. It took 34 minutes with `JOBS=6` on a
-clean checkout of commit db31fb3 in an empty environment (`env -i`, empty
-HOME), as CI runs it, beside a layout run (37 minutes with the default
-`JOBS=8` on commit d49a76d).
+the four-state reset simulation. It took 28 minutes with the default
+`JOBS=8` on a clean checkout of commit 02d3311 in an empty environment
+(`env -i`, empty HOME), as CI runs it, with nothing beside it, and 34
+minutes with `JOBS=6` on commit db31fb3 beside a layout run.
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and

@@ -211,11 +211,12 @@ module group_tracker #(
       wire row_added   = bound_write & written_valid & ~(&unread_rows);
 
       // While a bound search is wanted the bound member may be about to change
-      // by one byte of delay, so a row that its write completes waits three
-      // bus rounds, or until the search ends, before it can be read. Rows
+      // to a member whose word completes up to two rounds later plus the
+      // write latency, so a row that its write completes waits four round
+      // boundaries, or until the search ends, before it can be read. Rows
       // complete at least eight rounds apart, so one is young at a time.
       wire held        = group_hold[g];
-      wire young_ripe  = young & (~held | (&young_age));
+      wire young_ripe  = young & (~held | (round_tick & (&young_age)));
       wire young_new   = row_added & held;
       wire row_ready   = row_added & ~held;
       wire promote     = (young_ripe | (young & young_new)) & ~(&unread_rows[5:1]);

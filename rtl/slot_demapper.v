@@ -1563,11 +1563,11 @@ module slot_demapper #(
   // bound restarts the group through the commit port and is written to the
   // group entry, so the next scan commit agrees. One group is searched at a
   // time, the others wait in search_wanted. The tracker keeps a row that
-  // completes while its group is wanted for three rounds, which covers the
-  // one byte that a justification moves the bound, so the wait never holds
-  // rows that are already complete. A member that starts or stops writing
-  // during a search makes its result stale, so the search is run again, and
-  // a result not yet taken by the engine is dropped.
+  // completes while its group is wanted for four round boundaries, which
+  // covers two members of the group justifying in opposite directions, so
+  // the wait never holds rows that are already complete. A member that
+  // starts or stops writing during a search makes its result stale, so the
+  // search is run again, and a result not yet taken by the engine is dropped.
   localparam [1:0] SS_IDLE = 2'd0;
   localparam [1:0] SS_ARM = 2'd1;
   localparam [1:0] SS_RUN = 2'd2;

@@ -89,7 +89,9 @@
       "+test=justify_all",
       "+test=mfi_change",
       "+test=justify_steady +seed=136",
-      "+test=bound_switch"
+      "+test=bound_switch",
+      "+test=justify_opposite",
+      "+test=justify_opposite_vt15"
     ]
   },
   "spec": "doc/spec.rst",

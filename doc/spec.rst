@@ -63,8 +63,8 @@ within one member's L words (0.94 ms for VC-12, 0.96 ms for VT1.5) less the
 spread between the group's least- and most-delayed writing members. At full
 load without a stall a row is read within a few microseconds of becoming
 readable. A row that completes while its group is held for a bound search
-becomes readable up to three rounds later (11 us for VC-12, 14 us for VT1.5,
-see Delay scan), which leaves 29 us and 46 us.
+becomes readable up to four rounds later (14 us for VC-12, 19 us for VT1.5,
+see Delay scan), which leaves 26 us and 41 us.
 
 A stall of egr_ready holds back every row that becomes readable during it.
 When ready returns, such a row waits at most until the four rows in the
@@ -309,13 +309,20 @@ there and commits a restart with the least-delayed member's next whole word,
 so the next scan commit agrees. The hold ends with that operation.
 
 A hold never stops a group's complete rows. A justification moves one
-member's delay by one byte, so the bound member can only change to a member
-whose word completes at most one round after the held bound member's. While
-a group is held, the tracker keeps each row that the bound write completes
-for three round boundaries, or until the hold ends, before the row can be
-requested. Rows complete at least eight rounds apart, so one row at a time
-waits. A row is therefore read at most three rounds (11 us for VC-12, 14 us
-for VT1.5) later than without the hold, however long the hold lasts.
+member's delay by one byte, and each member justifies at most once in a TU
+multiframe. The largest change of the bound member comes when it steps down
+while a member at its delay, earlier on the bus, steps up. The new bound
+member is then two bytes more delayed, and its word completes less than two
+rounds after the held bound member's. While a group is held, the tracker
+keeps each row that the bound write completes for four round boundaries, or
+until the hold ends, before the row can be requested. The held bound
+member's write can complete just before a boundary, and the new bound
+member's byte can then come at the end of the round that the third boundary
+closes. The fourth boundary is a whole round later, far longer than the
+write takes to reach its bank. Rows complete at least
+eight rounds apart, so one row at a time waits. A row is therefore read at
+most four rounds (14 us for VC-12, 19 us for VT1.5) later than without the
+hold, however long the hold lasts.
 
 One group is searched at a time. Groups that justify while another is searched
 stay held and are searched in turn, each starting at the round boundary where
@@ -455,7 +462,7 @@ unread row, which is the plan's rule of a pointer that differs from the written
 position. A row's last member takes one unread row, and every bound-write
 completion adds one, saturating at 63. While the group is held for a bound
 search (``group_hold``), a completion sets young instead, and the row is added
-at the third ``round_tick`` after it or when the hold ends. The next
+at the fourth ``round_tick`` after it or when the hold ends. The next
 completion, at least eight rounds later, adds a young row at once.
 
 A bound write carries the group's generation bit as the stager read it
@@ -505,7 +512,7 @@ The events of one cycle for one group are taken in this order.
      - read pointer one on, modulo the lap; one unread row less
    * - bound-write completion, position known
      - one unread row more, if of the group's generation; while held, a young row
-   * - third round boundary of a young row, or the hold's end
+   * - fourth round boundary of a young row, or the hold's end
      - one unread row more
 
 A restart or configuration write that hits the group whose row is being read

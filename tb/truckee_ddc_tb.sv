@@ -622,6 +622,8 @@ module truckee_ddc_tb;
       "mfi_change_vt15": limit_ms = 30.0;
       "justify_steady": limit_ms = 14.0;
       "bound_switch": limit_ms = 12.0;
+      "justify_opposite": limit_ms = 22.0;
+      "justify_opposite_vt15": limit_ms = 22.0;
       default:       limit_ms = 1.0;
     endcase
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
@@ -641,6 +643,8 @@ module truckee_ddc_tb;
       "mfi_change_vt15": bench::test_mfi_change(1'b1);
       "justify_steady": bench::test_justify_steady();
       "bound_switch": bench::test_bound_switch();
+      "justify_opposite": bench::test_justify_opposite(1'b0);
+      "justify_opposite_vt15": bench::test_justify_opposite(1'b1);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

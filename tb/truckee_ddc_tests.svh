@@ -1809,7 +1809,7 @@
     // member justifies positively in one TU multiframe. The first member on the bus steps first,
     // so no spread leaves the range. Spreads and bound members stay as they were, so every group
     // must go on with its rows in order and bit-exact, without a restart or an alarm. The row each
-    // group completes while held must also leave within three rounds and one row of every group.
+    // group completes while held must also leave within four rounds and one row of every group.
     static task automatic test_justify_all();
       int before_bad [GROUPS_CHIP];
       int before_jumps [GROUPS_CHIP];
@@ -1893,11 +1893,11 @@
 
     // HELD ROWS
     // Every bound member completes a word in the round after the stuff byte, while all groups are
-    // held, and none completes another for nine rounds. A held row must be readable by the third
-    // round boundary after it, which comes before the bound member's slot three rounds on. Only
-    // the other groups' rows of that round can be ahead of it, as long as they have gone before
-    // the next completion, so it must have left once one row of every group and 1 us of pipeline
-    // have been sent. A row kept until the next completion instead is at least 32 us late.
+    // held, and none completes another for nine rounds. A held row must be readable by the fourth
+    // round boundary after it, which comes before the bound member's slot four rounds on. From
+    // then on the round-robin grant lets at most one row of every other group ahead of it, so it
+    // must have left once one row of every group and 1 us of pipeline have been sent. A row kept
+    // until its group's hold ends is up to 33 rounds (119 us) late in the groups searched last.
     static task automatic check_held_rows(input int round);
       int bound [GROUPS_CHIP];
       int row [GROUPS_CHIP];
@@ -1917,7 +1917,7 @@
             if (k == 0 && index >= 0 && index % 8 == 7) begin
               row[g] = ((number / vc_bytes(vt)) % lap_multiframes(vt) * payload_bytes(vt) + index) / 8;
               complete[g] = framer.round_time(bound[g], finished);
-              ready[g] = framer.round_time(bound[g], finished + 3);
+              ready[g] = framer.round_time(bound[g], finished + 4);
             end
           end while (index < 0 || index % 8 != 7);
         if (next == 0.0 || framer.round_time(bound[g], finished) < next)
@@ -1930,14 +1930,12 @@
       for (int g = 0; g < GROUPS_CHIP; g++) begin
         ahead = 8 * (member_total(vt) - group_n[g]) * clk_period;
         limit = ready[g] + ahead + 8 * group_n[g] * clk_period + 1000.0;
-        check(ready[g] + ahead < next, $sformatf("group %0d: the next completion comes %0.1f us after row %0d, too soon to judge the held row",
-                                                 g, (next - complete[g]) / 1000.0, row[g]));
         sent = mapper.row_time[g][row[g]];
         if (sent < complete[g])
           fail($sformatf("group %0d: row %0d, completed while held at %0.3f us, never sent after it",
                          g, row[g], complete[g] / 1000.0));
         else if (sent > limit)
-          fail($sformatf("group %0d: row %0d, completed while held at %0.3f us, sent %0.1f us later, limit %0.1f us (three rounds and one row of every group)",
+          fail($sformatf("group %0d: row %0d, completed while held at %0.3f us, sent %0.1f us later, limit %0.1f us (four rounds and one row of every group)",
                          g, row[g], complete[g] / 1000.0, (sent - complete[g]) / 1000.0, (limit - complete[g]) / 1000.0));
         if (sent - complete[g] > longest_wait) begin
           longest = g;
@@ -1945,8 +1943,8 @@
           longest_limit = limit - complete[g];
         end
       end
-      note($sformatf("held rows: longest wait %0.1f us in group %0d, limit %0.1f us",
-                     longest_wait / 1000.0, longest, longest_limit / 1000.0));
+      note($sformatf("held rows: longest wait %0.1f us in group %0d, limit %0.1f us, next completion %0.1f us after the first held row",
+                     longest_wait / 1000.0, longest, longest_limit / 1000.0, (next - complete[0]) / 1000.0));
     endtask
 
     // Members dealt in turn into 32 groups, regions end to end. In each group sequence 0 is first
@@ -2192,3 +2190,122 @@
       end
       check_irq_status(7'h7F, 7'h00, "after the bound switches");
     endtask
+
+    // OPPOSITE JUSTIFICATIONS IN THE BOUND GROUP
+    // Groups 0 to 30 hold two members each, and group 31 the last four members on the bus, all at a
+    // lag of 81, so the last of them is the bound. Every group starts its multiframes on one TU
+    // multiframe. In the first, third and fifth of five steps four TU multiframes apart the bound
+    // member of group 31 justifies negatively and the member just before it on the bus positively,
+    // which makes that member the bound two bytes behind the old one. The steps between take both
+    // back. In every step the least-delayed member of every other group justifies negatively, so
+    // all 32 groups are held from the V3 round and group 31 is searched last. The lag puts a word of
+    // the old bound member, completed while the group is held, in the last round of a bus row, so
+    // that the new bound member's write of it comes just after the boundary that ends the round
+    // after next. The other bound members' lag keeps their rows four rounds clear of that boundary,
+    // so the engine is idle at it. Every row is judged bit-exact.
+    static task automatic test_justify_opposite(input bit mode);
+      int members [$];
+      int tied [4];
+      int lead [GROUPS_CHIP];
+      int member, first_round, multiframe, v3_round, held, rising, found;
+      vt = mode;
+      framer.vt = mode;
+      clear_plan();
+      power_up();
+      #2000;
+
+      // Last four members on the bus, in bus order
+      tied = mode ? '{83, 167, 251, 335} : '{62, 125, 188, 251};
+      for (int m = 0; members.size() < 2 * (GROUPS_CHIP - 1); m += mode ? 5 : 4)
+        if (!(m inside {tied}))
+          members.push_back(m);
+      first_round = (framer.round_after(0, $realtime + 600_000.0) / vc_bytes(vt) + 1) * vc_bytes(vt);
+      for (int g = 0; g < GROUPS_CHIP; g++) begin
+        group_n[g] = (g == GROUPS_CHIP - 1) ? 4 : 2;
+        group_base[g] = 2 * g * slot_words(vt);
+        group_mfi[g] = (3 + 7 * g) % 32;
+        group_round[g] = first_round;
+      end
+      for (int g = 0; g < GROUPS_CHIP - 1; g++) begin
+        lead[g] = members[2 * g];
+        plan_group[lead[g]] = g;
+        plan_sequence[lead[g]] = 0;
+        plan_lag[lead[g]] = plan_range(5, 19);
+        member = members[2 * g + 1];
+        plan_group[member] = g;
+        plan_sequence[member] = 1;
+        plan_lag[member] = mode ? 34 : 35;
+      end
+      // The new bound member of the first step reads first in its row
+      foreach (tied[i]) begin
+        plan_group[tied[i]] = GROUPS_CHIP - 1;
+        plan_sequence[tied[i]] = (i == 3) ? 3 : 2 - i;
+        plan_lag[tied[i]] = 81;
+      end
+      check(expected_bound(GROUPS_CHIP - 1) == tied[3], "opposite justification plan: last member on the bus not the bound");
+      configure();
+      wait_until(max_settled());
+      wait_rows(used_groups(), 2, $realtime + 300_000.0, "before the opposite justifications");
+      check_irq_status(7'h7F, 7'h00, "before the opposite justifications");
+
+      // Flags set outside frame 2 are taken in the next V3 round. The other groups' steps are
+      // negative, so that they fall in the V3 round with group 31's first and are searched first.
+      if (framer.frame % 4 == 2)
+        wait (framer.frame % 4 == 3);
+      multiframe = (framer.frame + 1) / 4;
+      for (int step = 0; step < 5; step++) begin
+        held = (step % 2 == 0) ? tied[3] : tied[2];
+        rising = (step % 2 == 0) ? tied[2] : tied[3];
+        mapper.jumps_until[GROUPS_CHIP - 1] = $realtime + 1_000_000.0;
+        framer.justify(held, 1'b0);
+        framer.justify(rising, 1'b1);
+        for (int g = 0; g < GROUPS_CHIP - 1; g++)
+          framer.justify(lead[g], 1'b0);
+        wait (framer.frame == 4 * multiframe + 3);
+        check(framer.justifications_done[held] + framer.justifications_done[rising] == 2 * (step + 1),
+              $sformatf("step %0d: justifications of members %0d and %0d not made in TU multiframe %0d", step, held, rising, multiframe));
+        for (int g = 0; g < GROUPS_CHIP - 1; g++)
+          check(framer.justifications_done[lead[g]] == step + 1,
+                $sformatf("step %0d: justification of member %0d not made in TU multiframe %0d", step, lead[g], multiframe));
+        plan_lag[held]--;
+        plan_lag[rising]++;
+        for (int g = 0; g < GROUPS_CHIP - 1; g++)
+          plan_lag[lead[g]]--;
+        v3_round = multiframe * vc_bytes(vt) + 18 * tu_width(vt) - 2;
+        note($sformatf("step %0d: member %0d justified negatively and member %0d positively in TU multiframe %0d, bound member now %0d",
+                       step, held, rising, multiframe, expected_bound(GROUPS_CHIP - 1)));
+        if (step % 2 == 0) begin
+          found = row_end_round(held, v3_round);
+          check(found >= 0, $sformatf("step %0d: member %0d completes no word at the end of a bus row in the 20 rounds after round %0d",
+                                      step, held, v3_round));
+          note($sformatf("step %0d: member %0d completes a word at the end of a bus row %0d rounds after the V3 round",
+                         step, held, found - v3_round));
+        end
+        wait_rows(used_groups(), 8, $realtime + 500_000.0, "after the opposite justifications");
+        for (int g = 0; g < GROUPS_CHIP; g++)
+          check_group_status(g);
+        multiframe += 4;
+        if (step < 4)
+          wait (framer.frame == 4 * multiframe);
+      end
+      foreach (tied[i])
+        check_member(tied[i], 1'b1, 1'b0, 1'b0, 1'b0, "group 31 after the opposite justifications");
+      check_irq_status(7'h7F, 7'h00, "after the opposite justifications");
+      check(irq === 1'b0, "irq high after the opposite justifications");
+    endtask
+
+    // First round from two to 20 after the V3 round in which the member completes a word in the
+    // last round of a bus row, or -1
+    static function automatic int row_end_round(input int member, input int v3_round);
+      int number, index, slot, t;
+      for (int round = v3_round + 2; round <= v3_round + 20; round++) begin
+        number = framer.base[member] + round;
+        index = payload_index(vt, number % vc_bytes(vt));
+        slot = round % vc_bytes(vt);
+        t = slot + 1 + slot / (9 * tu_width(vt) - 1);
+        if (index >= 0 && ((number / vc_bytes(vt)) % lap_multiframes(vt) * payload_bytes(vt) + index) % 8 == 7 &&
+            t % tu_width(vt) == tu_width(vt) - 1)
+          return round;
+      end
+      return -1;
+    endfunction

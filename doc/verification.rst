@@ -264,8 +264,8 @@ Runs
        eight more rows of each within 400 us of the justifications; each
        group's first wrong or missing row reported with its time after them;
        each group's row completed in the round after the stuff byte sent
-       before the bound member's slot three rounds on, plus one row of every
-       group (2,016 bytes) and 1 us, 31.2 us after the completion;
+       before the bound member's slot four rounds on, plus one row of every
+       group (2,016 bytes) and 1 us, 34.5 us after the completion;
        every group running with its sequence 1 member as the bound; sequences
        0 and 1 of groups 0 and 31 aligned and not OOR; IRQ_STATUS clean and
        irq low
@@ -329,6 +329,30 @@ Runs
        it stood when the group's search ended; five rows of each within
        400 us; GROUP_STATUS running with the new bound member; IRQ_STATUS
        clean
+   * - justify_opposite, justify_opposite_vt15
+     - VC-12 and VT1.5, all 32 groups on one TU multiframe. Groups 0 to 30
+       hold two members each, the least-delayed at 5 to 19 bytes and the
+       bound at 35 (VC-12) or 34 (VT1.5). Group 31 holds the last four
+       members on the bus (62, 125, 188 and 251 for VC-12, 83, 167, 251 and
+       335 for VT1.5), all at 81 bytes, so the last is the bound. In five
+       steps four TU multiframes apart, the least-delayed member of every
+       other group justifies negatively. In steps one, three and five group
+       31's bound member justifies negatively and the member before it on
+       the bus positively, which makes that member the bound two bytes behind
+       the old one. Steps two and four take both back. The lag of 81 puts a
+       word of the old bound member, completed while group 31 is held, in
+       the last round of a bus row, and the other groups' bound members
+       complete their words four rounds away from it. egr_ready never low.
+     - a row completed while its group is held, when the bound member
+       changes to one two bytes more delayed; bound searches in all 32
+       groups with group 31 last
+     - every row bit-exact and in order in all 32 groups, with a jump allowed
+       in group 31 only within 1 ms of each step; eight rows of every group
+       within 500 us of each step; every group running with the expected
+       bound member after each step; in each of steps one, three and five a
+       word of the old bound member completed at the end of a bus row within
+       20 rounds of the V3 round; group 31's members aligned and not OOR;
+       IRQ_STATUS clean and irq low
    * - mbist_status (fault bench)
      - BIST is run five times with the last read of transposer_hi spoiled.
        The first run is polled to time the spoiled read from the start. Each
@@ -505,7 +529,10 @@ were mended after commit b1b0133, on which five of those six runs failed
 (``signoff run --only design,bench,coverage,mutants``). The last four were
 mended after commit bfaa0c8, on which justify_all, justify_steady,
 mfi_change and mfi_change_vt15 fail (``signoff run --only bench`` with
-those runs). Each row gives the first message on the RTL before its mend.
+those runs). The last was mended in commit 5ec165f. With the group tracker
+from before it and this bench, ``signoff run --only design,bench`` passes 16
+of its 18 items and fails justify_opposite and justify_opposite_vt15. Each
+row gives the first message on the RTL before its mend.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +591,14 @@ those runs). Each row gives the first message on the RTL before its mend.
        equal only in the 30 bytes after its change) MEMBER_STATUS 0x80170200
        139.8 us after the MFI change of member 87 in its multiframe 42,
        expected aligned and OOR``; in VT1.5 the same in group 1
+   * - a row completed while its group is held is read only after the bound
+       member's write of it, also when two members justify in opposite
+       directions
+     - justify_opposite, justify_opposite_vt15
+     - ``group 31 block for row 408: 8 of 32 bytes wrong, first at byte 0
+       (sequence 0, byte 0)`` in step three, and row 0 in step five (four
+       blocks wrong in all); in VT1.5 row 198 in step one and row 298 in
+       step three (five blocks wrong in all)
 
 The register checks depend on a ring access meeting a row grant in one clk
 cycle, about one access in a hundred with all 32 groups running. Over the run
@@ -770,6 +805,18 @@ Not covered
 - bound_switch sees a hold released before the switch only in group 6, and
   nothing forces the scan to be on an empty group at the switches.
 - mfi_change_vt15 is run by hand, outside sign-off's bench.
+- In justify_opposite the new bound member's write of the held row and the
+  engine's read of it are about one clk cycle apart on the RTL before the
+  mend, which loses the race in sign-off's bench build. A plain Verilator
+  build of the same sources, without sign-off's bound monitors, gives the
+  write first, and both runs then pass on that RTL. The cause of the
+  difference was not traced. In VC-12 step one the new bound member's writes
+  already count as bound writes when the old one completes the word at the
+  end of the bus row, so only steps three and five show the fault there.
+- justify_all's held-row limit (34.5 us) now lies beyond the group's next
+  completion (30.8 us), so the check no longer tells a row kept until the
+  next completion from one read in time. A row kept until its hold ends is
+  still late in the groups searched last.
 - The Murphi models do not model the hold or the young rows.
 - A member resolved in pass 2 below the least delay becomes the least only
   at the next visit. For that visit the other members' out-of-range checks

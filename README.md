@@ -33,7 +33,7 @@ that RTL (doc/verification.rst, Checks of the mended faults):
 - While a group waited for its bound search after a justification, the
   tracker held back every row of the group, and with many groups justifying
   in one V3 round the last ones lost rows at the largest spread. A row that
-  completes during the wait is now kept for three bus rounds at most
+  completes during the wait is now kept for four bus rounds at most
   (justify_all).
 - A scan pass that ended as a justification was seen marked its group
   dirty, and the next pass restarted the group (justify_steady).

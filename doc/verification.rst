@@ -420,11 +420,13 @@ which came in with the scan chains. Each survivor is answered as follows.
      - survive
 
 On this RTL, ``signoff run --only lock,design,bench,coverage,mutants``
-(output ``build/signoff/mut4``, ten runs) caught 26 of 30 drawn mutants and
-14 of 20 control mutants, against bars of 26 and 14. Lines were covered at
-98.54% and branches at 98.14%, and the runs took 80 s of simulation
-together. These checks catch drawn mutants in the bound search and the
-tracker's held rows:
+(output ``build/signoff/mut32``, twelve runs) caught 26 of 30 drawn mutants
+and 14 of 20 control mutants, against bars of 26 and 14. They are the same
+mutants, with the same verdicts, as on the RTL before the mend of 5ec165f.
+Lines were covered at 98.54% and branches at 98.14%, and the runs took 118 s
+of simulation together. These checks catch drawn mutants in the bound search
+and the tracker's held rows (the figures are from the RTL before that
+mend):
 
 - zero_lag's exact restart row catches a bit of the search's least-delayed
   delay taken into the restart pointer (row 311 against 310).
@@ -479,7 +481,7 @@ Run time
 
 Simulated time of each run in ``signoff run --only
 lock,design,bench,coverage,mutants`` on this RTL (output
-``build/signoff/mut4``):
+``build/signoff/mut32``):
 
 .. list-table::
    :header-rows: 1
@@ -506,14 +508,18 @@ lock,design,bench,coverage,mutants`` on this RTL (output
      - 9.8
    * - bound_switch
      - 9.1
+   * - justify_opposite
+     - 17.9
+   * - justify_opposite_vt15
+     - 18.0
    * - mfi_change_vt15 (by hand, outside sign-off)
      - 23.5
    * - mbist_status (fault bench, outside sign-off)
      - 5.0
 
-The ten runs of the main bench took 80 s together, with 6 jobs beside a
-layout run, twice the 40 s that sign-off asks for, so sign-off's gatesim and
-mutants take longer. mfi_change alone takes about 18 s on a quiet machine,
+The twelve runs of the main bench took 118 s together, with 6 jobs beside
+a layout run, three times the 40 s that sign-off asks for, so sign-off's
+gatesim and mutants take longer. mfi_change alone takes about 18 s on a quiet machine,
 and mfi_change_vt15 as long, which is why the VT1.5 run is left to be run by
 hand. The fault bench is outside that budget, and ``tb/run_fault_bench.sh``
 takes about 25 s with its build. Nearly all of the time is the 16 ms

@@ -102,9 +102,10 @@ model with one constant changed by ``sed``. It must fail with its own error
 message, and an edit that changes nothing stops the run. A verifier still
 running after 300 s counts as a failure, and so does a missing rumur.
 
-The figures below come from one ``make model`` run of this revision on the
-development machine (rumur 2025.02.02, 15 cores, four threads used). The whole
-target took 5 min 42 s including generation and compilation. The logs are
+The figures below come from one ``make model`` run of this revision (commit
+f203a0d) on the development machine (rumur 2025.02.02, 15 cores, four
+threads used, beside a layout run on eight). The whole target took 4 min
+24 s including generation and compilation. The logs are
 ``build/model/*.log``.
 
 .. list-table::
@@ -117,19 +118,19 @@ target took 5 min 42 s including generation and compilation. The logs are
    * - buffer_protocol
      - no error
      - 15,830,792
-     - 87
+     - 65
    * - tracker_pipeline
      - no error
      - 682,656
-     - 46
+     - 40
    * - bad_restart_range
      - liveness violated
      - 13,690,424
-     - 69
+     - 55
    * - bad_restart_waiting
      - liveness violated
      - 15,830,792
-     - 88
+     - 68
    * - the other eleven bad variants
      - assertion, as expected
      - 38 to 92,464

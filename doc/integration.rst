@@ -301,7 +301,7 @@ Hand-off files
 --------------
 
 The pinout and the BSDL are generated and committed. ``make pinout`` reads the
-routed database (run pass11) and the RTL, and ``make bsdl`` reads
+routed database (run pass14) and the RTL, and ``make bsdl`` reads
 the RTL's boundary-register order, the TAP's instruction codes and IDCODE, and
 the pinout. ``make bsdl-check`` regenerates the BSDL and compares it with the
 committed one, has UrJTAG parse it (Debian package urjtag), and compares its
@@ -315,11 +315,11 @@ two swapped cells, a wrong control cell, a syntax error and missing files.
 
    * - Run
      - Result
-   * - ``make pinout`` on run pass11
+   * - ``make pinout`` on run pass14
      - 72 pads, 52 signal and 20 supply
    * - ``make bsdl``
      - 72 boundary cells, 72 pins
-   * - ``make bsdl-check`` against the EXTEST simulation of run pass11's routed netlist
+   * - ``make bsdl-check`` against the EXTEST simulation of run pass14's routed netlist
      - pass, 72 cells agree
    * - ``make bsdl-check-test``
      - 6 of 6 cases as expected
@@ -343,20 +343,13 @@ Known limits
   framer and mapper driving the bus.
 - No power-up order between VDD and IOVDD has been analysed.
 
-Figures of run pass11
+Figures of run pass14
 ---------------------
 
-These figures come from run pass11, the layout of commit 43e4ece with the
-pad straps of f0663f7 put on the kit's grid, and its ``make signoff``
-(runs/pass11.rst), the last layout that sign-off passed. Its RTL is the one
-before this revision's mends. The first layout of this revision, run
-pass12, failed sign-off on slack and electrical (runs/pass12.rst). The
-second, run pass13, gives the same verdict as pass11, with routing open on
-its 'tool:' row alone; its figures are in runs/pass13.rst and its pad
-timing in runs/pass13_pad_timing.txt (egress output hold at fast +0.037 ns
-at worst, capture strobe +0.439 ns at worst), and this note's figures have
-not yet been brought to it. No release has been named on any of these;
-release 1.0's figures are in runs/rel10.rst.
+These figures come from run pass14, the layout of commit 5ec165f and its
+``make signoff`` at commit 5e3ef98 (runs/pass14.rst). Its RTL carries every
+mend of this revision. No release has been named on it; release 1.0's
+figures are in runs/rel10.rst.
 
 Sign-off
 ~~~~~~~~
@@ -374,7 +367,7 @@ Pad timing
 
 The table gives the worst slack at the signal pads in each mode, from ``make
 pad-timing`` on the run's sign-off output. Each pad's own figures are in
-runs/pass11_pad_timing.txt. Setup is given at the slow corner and hold at
+runs/pass14_pad_timing.txt. Setup is given at the slow corner and hold at
 the fast one, where each is smallest. Each entry is the slack, the pad and
 the clock of the path; irq and rst_n are held to a maximum delay with no
 clock.
@@ -389,30 +382,30 @@ clock.
      - Output setup, slow
      - Output hold, fast
    * - func
-     - +0.770 ns, egr_ready (clk_div2)
-     - +0.329 ns, ing_data[5] (ing_clk)
-     - +2.123 ns, irq (maximum delay)
-     - +0.153 ns, egr_valid (egr_clk)
+     - +0.573 ns, egr_ready (clk_div2)
+     - +0.325 ns, ing_dp (ing_clk)
+     - +1.508 ns, irq (maximum delay)
+     - +0.052 ns, egr_data[10] (egr_clk)
    * - shift
-     - +17.404 ns, ing_spe (ing_clk)
-     - +0.441 ns, ring_din (ring_clk)
-     - +4.158 ns, tdo (tck)
-     - +2.345 ns, egr_clk (clk)
+     - +16.916 ns, ing_v1 (ing_clk)
+     - +0.383 ns, tdi (tck)
+     - +3.697 ns, tdo (tck)
+     - +2.334 ns, egr_clk (clk)
    * - capture
-     - +1.578 ns, ing_spe (ing_clk)
-     - +0.329 ns, ing_data[5] (ing_clk)
-     - +0.096 ns, egr_data[7] (clk)
-     - +2.924 ns, egr_data[6] (clk)
+     - +1.054 ns, ing_v1 (ing_clk)
+     - +0.325 ns, ing_dp (ing_clk)
+     - +0.129 ns, egr_tag[4] (clk)
+     - +2.991 ns, egr_data[10] (clk)
    * - bist
-     - +0.770 ns, egr_ready (clk_div2)
-     - +0.329 ns, ing_data[5] (ing_clk)
-     - +2.123 ns, irq (maximum delay)
-     - +0.153 ns, egr_valid (egr_clk)
+     - +0.573 ns, egr_ready (clk_div2)
+     - +0.325 ns, ing_dp (ing_clk)
+     - +1.508 ns, irq (maximum delay)
+     - +0.052 ns, egr_data[10] (egr_clk)
    * - bscan
-     - +6.230 ns, rst_n (maximum delay)
-     - +0.122 ns, ing_v1 (tck)
-     - +2.468 ns, ring_dout (tck)
-     - +28.175 ns, tdo (tck)
+     - +5.776 ns, ing_v1 (ing_clk)
+     - +0.095 ns, egr_ready (tck)
+     - +2.139 ns, ring_dout (tck)
+     - +28.238 ns, egr_data[6] (tck)
 
 A pad with no path of a kind in a mode is marked 'untimed' in the per-pad
 list and left out of the table: scan_en and test_mode in every mode, since
@@ -425,10 +418,10 @@ egr_data[5], the scan outputs of the ing_clk and ring_clk chains.
 Power and supply currents
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check reads 155.3 mW in the full-load window of the
+Sign-off's power check reads 155.7 mW in the full-load window of the
 workload run (test=workload, mode func, 8,498,679 to 8,748,679 ns, once
 every member writes and the egress sends) at the typical corner, 1.20 V and
-25 C: 131.2 mW in the core and 24.1 mW in the 72 pad cells. Of the pads'
+25 C: 131.6 mW in the core and 24.1 mW in the 72 pad cells. Of the pads'
 figure, 21.2 mW is the outputs switching their board loads, 6.31 mW at
 egr_clk alone. SRAM power (10.1 mW) comes from the kit's typical Liberty of
 the SRAMs, so it and every current below that includes it are estimates.
@@ -441,10 +434,10 @@ the SRAMs, so it and every current below that includes it are estimates.
      - Current
      - Source
    * - VDD, 1.20 V
-     - 109 mA at full load; 137 mA at 1.25 times
-     - the core's 131.2 mW over 1.20 V; at 1.25 times, the sum of the six
-       VDD pads' currents from ``make check-supply-em``: north2 44.1,
-       north1 35.1, south1 24.3, south2 22.0, east1 9.6, west1 1.4 mA
+     - 110 mA at full load; 137 mA at 1.25 times
+     - the core's 131.6 mW over 1.20 V; at 1.25 times, the sum of the six
+       VDD pads' currents from ``make check-supply-em``: north2 43.8,
+       north1 35.0, south1 24.7, south2 22.4, east1 9.7, west1 1.4 mA
    * - IOVDD, 3.3 V
      - 7.3 mA at full load; 22 mA at most
      - at full load, the pads' 24.1 mW over 3.3 V, taken as if all of it
@@ -454,8 +447,8 @@ the SRAMs, so it and every current below that includes it are estimates.
        and egr_clk itself at 5.61 mW, 72.9 mW in all
 
 The workload keeps tck, and so the boundary register, still. The memory-BIST
-window draws 132.4 mW, less than the full-load window's 155.3 mW, with a
-drop of 0.813% against 0.840% (``make ir-bist``, runs/pass11.rst).
+window draws 133.1 mW, less than the full-load window's 155.7 mW, with a
+drop of 0.768% against 0.795% (``make ir-bist``, runs/pass14.rst).
 
 Boundary scan
 ~~~~~~~~~~~~~
@@ -467,5 +460,5 @@ pad to high impedance, and each input pad captured. ``make bsdl-check``
 passes: the committed BSDL matches a fresh one, UrJTAG parses it, and its 72
 cells agree one by one with the order that the simulation found. Sign-off
 times bscan mode with tck at 50 ns, inputs 20 ns and outputs 10 ns before its
-edge; the worst slack is +0.122 ns hold from ing_v1 into its boundary cell
-at the fast corner (Pad timing above).
+edge; the worst slack is +0.095 ns hold from egr_ready into its boundary
+cell at the fast corner (Pad timing above).

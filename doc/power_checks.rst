@@ -370,38 +370,32 @@ sign-off's ir at 0.765%. SRAM power rests on the kit's typical Liberty
 (estimate). Excerpts, written by scripts/write_excerpts.sh, are in
 runs/pass12_power.txt.
 
-Results on run pass13
+Results on run pass14
 ---------------------
 
-Run pass13 (``make signoff`` on a clean clone of commit f9184d0, brought to
-0355b65 before the routed ECO; runs/pass13.rst) is the layout of this
+Run pass14 (``make gds-finish`` on a clean clone of commit 5ec165f, then
+``make signoff`` at 5e3ef98; runs/pass14.rst) is the layout of this
 revision, and its sign-off passes every check but routing's 'tool:'
 top_layer row. It takes its activity from the same full-load window,
-8,498,679 to 8,748,679 ns: 155.8 mW at the typical corner. ``make
-check-supply-em`` checked 1,955,101 grid segments and vias and 932,379
+8,498,679 to 8,748,679 ns: 155.7 mW at the typical corner. ``make
+check-supply-em`` checked 1,962,297 grid segments and vias and 937,029
 cell-pin pieces and passes:
 
 =====================  ===============  ==========  =======================================
 Net and kind           Pieces checked   Over        Worst at 1.25 times
 =====================  ===============  ==========  =======================================
-VSS Metal1 rails       827,835          0           84.5%, at (2558 to 2569, 1648.1) um
-VDD Metal1 rails       893,952          0           50.1%
-Cell-pin pieces        932,379          1           VSS 142.9%, in a decap cell's pin (not judged)
-Worst other layer      (all)            0           VSS TopVia1 45.7%, VSS Metal5 35.1%
-Supply pads            12               0           8.7%, pad_vdd_north2
+VSS Metal1 rails       825,470          0           53.0%, at (1990.9 to 2000.5, 3024.0) um
+VDD Metal1 rails       903,513          0           47.8%
+Cell-pin pieces        937,029          0           VDD 68.7%, in a clock buffer's pin (not judged)
+Worst other layer      (all)            0           VSS TopVia1 45.1%, VSS Metal5 34.6%
+Supply pads            12               0           8.6%, pad_vdd_north2
 =====================  ===============  ==========  =======================================
 
-The worst rail piece lies beside clkload79, whose VSS pin at (2527.0,
-1648.5) um is also the rail's worst drop; the cell-pin piece over the limit
-is in the Metal1 pin of the decap cell FILLER_340_4601 beside it, whose own
-current is 0, so it carries rail current that the analysis passes through
-the pin (In-pin pieces, above). pass12's worst rail piece was 61.4%.
-
-Per-rail drop at 1.25 times the full-load power is 12.58 mV (1.048%) on VDD
-and 11.86 mV (0.988%) on VSS; sign-off's own ir check reads 0.839% (VDD)
-and 0.791% (VSS). The BIST window (``make ir-bist``, 11,141,877 to
-12,125,976 ns of the zero_lag run, all 13 SRAMs) drew 133.0 mW, with 12.25
-mV (1.021%) on VDD and 11.78 mV (0.981%) on VSS at 1.25 times and
-sign-off's ir at 0.817%. SRAM power rests on the kit's typical Liberty
+Per-rail drop at 1.25 times the full-load power is 11.92 mV (0.994%) on VDD
+and 11.00 mV (0.916%) on VSS; sign-off's own ir check reads 0.795% (VDD)
+and 0.733% (VSS). The BIST window (``make ir-bist``, 11,141,877 to
+12,125,976 ns of the zero_lag run, all 13 SRAMs) drew 133.1 mW, with
+11.53 mV (0.960%) on VDD and 10.83 mV (0.902%) on VSS at 1.25 times and
+sign-off's ir at 0.768%. SRAM power rests on the kit's typical Liberty
 (estimate). Excerpts, written by scripts/write_excerpts.sh, are in
-runs/pass13_power.txt.
+runs/pass14_power.txt.

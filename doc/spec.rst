@@ -12,8 +12,8 @@ runs its core at 103 MHz. What is seen at the pins and registers is given in
 the interface note (doc/interface.rst); this note gives the design behind it.
 
 This note describes the design at this revision, whose layout is run
-pass13 (runs/pass13.rst). Release 1.0 (runs/rel10.rst) is the last named
-release; since it, ten faults of its RTL have been mended
+pass14 (runs/pass14.rst). Release 1.0 (runs/rel10.rst) is the last named
+release; since it, eleven faults have been mended in the RTL
 (doc/verification.rst) and the output pads are timed into 9.7 pF of board,
 where 1.0 used 9.75 pF (doc/integration.rst).
 

@@ -19,3 +19,4 @@ pass10b,f3aeb71,routed ECO and partial sign-off (make signoff stopped before the
 pass11,43e4ece,sign-off (make signoff on a clean clone; pad straps put on the grid by scripts/patch_pad_straps_pass11.tcl of f0663f7 on the routed ECO database before report and GDS),+0.260,0.00,+0.122,0,0,1319010,SIGNOFF OPEN: 28 pass; open only routing top_layer (tool); capture +0.096; clocks 120.0 ps; power 155.3 mW in the full-load window; IR 0.840%; supply EM 66.2% worst; DRC no marker and LVS pass on the sealed GDS
 pass12,be9d531,sign-off (make signoff on a clean clone; sign-off at d49a76d with the new bench runs),-0.213,-0.371,-0.139,0,0,1335790,SIGNOFF FAIL: 26 pass; slack fails (func setup -0.213 fold_ptr to eng_k4_bits; egress output hold -0.139 at fast on 17 pads; capture egr_data[7] -0.225) and electrical (pending-table slew and capacitance; bank1 A_ADDR[7] slew at fast); open routing top_layer (tool); power 156.0 mW; IR 0.777%; supply EM 61.4% worst; DRC no marker and LVS pass
 pass13,0355b65,sign-off (make signoff on a clean clone of f9184d0; brought to 0355b65 during the base detailed route),+0.105,0.00,+0.037,0,0,1334280,SIGNOFF OPEN: 28 pass; open routing top_layer (tool) only; scan chains end beside their scan-out muxes (capture egr_data[7] +1.164); timed second ECO round: 10 swaps; 1 buffer; 19 pad delay cells; power 155.8 mW; IR 0.839%; supply EM 84.5% worst; DRC no marker and LVS pass
+pass14,5ec165f,sign-off (make gds-finish on a clean clone of 5ec165f; make signoff at 5e3ef98 with the bench's two new runs),+0.129,0.00,+0.052,0,0,1329040,SIGNOFF OPEN: 28 pass; open routing top_layer (tool) only; held rows readable at the fourth round boundary; setup +0.431 in func and +0.129 at the capture strobe (egr_tag[4]); egress hold +0.0515 at fast; second ECO round: 5 sizes; 2 delay cells; power 155.7 mW; IR 0.795%; supply EM 53.0% worst; DRC no marker and LVS pass

@@ -8,33 +8,39 @@ by its multiframe position, and sends each group's payload, re-interleaved in
 sequence order, to the mapper as 16-bit words tagged with the group number. It
 is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
-![Routed chip](doc/images/layout_pass13.png)
+![Routed chip](doc/images/layout_pass14.png)
 
-The picture is run pass13's routed database, the layout of this revision,
-drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass12.png and
-layout_pass11.png are runs pass12's and pass11's, and doc/images/layout.png
-release 1.0's.
+The picture is run pass14's routed database, the layout of this revision,
+drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass13.png,
+layout_pass12.png and layout_pass11.png are runs pass13's, pass12's and
+pass11's, and doc/images/layout.png release 1.0's.
 
-**Run pass13 gives `SIGNOFF OPEN`: 28 checks pass, and routing is open only
-on its 'tool:' top_layer row, the same verdict as run pass11's, the layout
-before this revision's mends.** Only `SIGNOFF PASS` is signed off, and that row
-stays open until the command counts the ports' bond-pad terminals apart from
-wiring (below). Setup is +0.105 ns at slow and hold +0.037 ns at fast, no pin
-is over its slew or capacitance limit, DRC on the sealed and filled GDS has
-no marker, LVS passes, and supply electromigration passes at the workload's
-full-load window (`make check-supply-em`, worst 84.5% of the derated limit),
-as do IR per rail, the clock trunk, utilization, scan shift, the four-state
-reset simulation, EXTEST and memory BIST.
+**Run pass14 gives `SIGNOFF OPEN`: 28 checks pass, and routing is open only
+on its 'tool:' top_layer row, the same verdict as runs pass11 and pass13.**
+Only `SIGNOFF PASS` is signed off, and that row stays open until the command
+counts the ports' bond-pad terminals apart from wiring (below). Setup is
++0.129 ns at slow and hold +0.0515 ns at fast, no pin is over its slew or
+capacitance limit, DRC on the sealed and filled GDS has no marker, LVS
+passes, and supply electromigration passes at the workload's full-load
+window (`make check-supply-em`, worst 53.0% of the derated limit), as do
+IR per rail, the clock trunk, utilization, scan shift, the four-state reset
+simulation, EXTEST and memory BIST.
 
-This revision mends four faults that simulations of the chip from its pins
-found in run pass11's RTL, each with a run in the testbench that fails on
-that RTL (doc/verification.rst, Checks of the mended faults):
+This revision mends five faults that simulations of the chip from its pins
+found, four in run pass11's RTL and one in run pass13's, each with a run in
+the testbench that fails on the RTL before its mend (doc/verification.rst,
+Checks of the mended faults):
 
 - While a group waited for its bound search after a justification, the
   tracker held back every row of the group, and with many groups justifying
   in one V3 round the last ones lost rows at the largest spread. A row that
-  completes during the wait is now kept for four bus rounds at most
-  (justify_all).
+  completes during the wait is now kept until the fourth round boundary
+  after it at most (justify_all).
+- The fourth boundary, not the third, covers a bound member that steps
+  down while a member tied with it, earlier on the bus, steps up. The new
+  bound member's word of the row completes up to two rounds later, and with
+  three boundaries it could be read before its write (justify_opposite,
+  justify_opposite_vt15).
 - A scan pass that ended as a justification was seen marked its group
   dirty, and the next pass restarted the group (justify_steady).
 - A scan pass across justifications could judge a member at the end of the
@@ -45,80 +51,67 @@ that RTL (doc/verification.rst, Checks of the mended faults):
   compares those with no slack (mfi_change).
 
 A bound search whose group gains or loses a writing member while it runs is
-now run again. The first layout of this RTL, run pass12 (runs/pass12.rst),
-failed slack and electrical, and two flow changes followed; the constraints
-and the sign-off configuration have not changed since commit f0663f7:
+also run again. The constraints and the sign-off configuration have not
+changed since commit f0663f7, and the flow not since commit 0355b65, whose
+scan stitch ends each chain on the flop of its clock nearest its scan-out
+mux and whose routed ECO times its second round's repairs on sign-off's
+parasitics (runs/pass13.rst).
 
-- Each scan chain ends on the flop of its clock nearest its scan-out mux
-  (flow/scripts/scan_stitch.tcl), so that the path that the capture strobe
-  times from the last flop to its egress pad is a short wire. In pass12
-  chain 7 ended 1.46 mm from its mux and missed the strobe by 0.225 ns; in
-  pass13 the eight clk chains end 21 to 141 um from theirs.
-- The routed ECO's second round times its repairs on sign-off's parasitics
-  of the first round before it makes them (mk/eco.mk): larger cells on
-  setup paths below 0.05 ns and at pins within 10% of their slew or
-  capacitance limit, a buffer where no larger cell does, and in front of
-  each egress pad short of hold the smallest delay cell that meets 0.05 ns,
-  on the pin with the most setup room. This replaces the incidental clock
-  buffering that the egress hold window rested on in pass11.
-
-Run pass13 is `make signoff` on a clean clone of commit f9184d0, brought to
-commit 0355b65 during the base run's detailed routing, before any stage that
-the change reads (runs/pass13.rst). `scripts/patch_pad_straps_pass11.tcl`
-put the pad straps of run pass11 (commit 43e4ece) on the kit's grid; it
-stays in the tree, outside the build and CI, and it runs at commit 43e4ece
-only, since the flow has made the straps on the grid since f0663f7.
-runs/pass13.rst keeps the record and runs/signoff.csv the run's figures. The
-core is 2,710 um square and the die 3,430 um square. No release has been
-named on this revision; release 1.0 (commit a3b7e23, run rel10,
-runs/rel10.rst) is the last release.
+Run pass14 is `make gds-finish` on a clean clone of commit 5ec165f, the
+tracker's last mend, then `make signoff` on the same clone brought to commit
+5e3ef98, whose changes are the testbench and documents (runs/pass14.rst).
+`scripts/patch_pad_straps_pass11.tcl` put the pad straps of run pass11
+(commit 43e4ece) on the kit's grid; it stays in the tree, outside the build
+and CI, and it runs at commit 43e4ece only, since the flow has made the
+straps on the grid since f0663f7. runs/pass14.rst keeps the record and
+runs/signoff.csv the run's figures. The core is 2,710 um square and the die
+3,430 um square. No release has been named on this revision; release 1.0
+(commit a3b7e23, run rel10, runs/rel10.rst) is the last release.
 
 ## Targets and results
 
-Figures from run pass13 (layout and sign-off of commit 0355b65).
+Figures from run pass14 (layout of commit 5ec165f, sign-off of commit
+5e3ef98).
 
-| Target (specification) | Measured, run pass13 | Command |
+| Target (specification) | Measured, run pass14 | Command |
 |---|---|---|
 | Full STM-4 payload, throughput 100% | 100% | sign-off bench |
-| Setup at slow, clk 9.708 ns, 5% OCV | +0.105 ns (func, capture, bist, bscan; fold_ptr[1] to eng_j_valid) | sign-off slack |
-| Capture-mode tester strobe on the egress pads | +0.439 ns worst (egr_data[3]); egr_data[7] +1.164 ns | `make pad-timing` |
-| Hold at every corner | +0.037 ns at fast (egr_tag[0], func and bist); +0.168 ns at typical | sign-off slack |
-| Group tracker choice and advance in one cycle | +1.109 ns at slow, no exception | `make margins` |
-| egr_ready within its clk_div2 budget | +0.192 ns at slow | `make margins` |
-| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.573, +4.040, +13.423 ns (ring out; ring in +19.584) at slow | `make margins` |
+| Setup at slow, clk 9.708 ns, 5% OCV | +0.431 ns in func, bist and bscan (fold_ptr[1] to eng_k4_bits[1]); +0.129 ns in capture (the strobe on egr_tag[4]) | sign-off slack |
+| Capture-mode tester strobe on the egress pads | +0.129 ns worst (egr_tag[4]); egr_data[7] +0.840 ns | `make pad-timing` |
+| Hold at every corner | +0.0515 ns at fast (egr_data[10], func and bist); +0.176 ns at typical | sign-off slack |
+| Group tracker choice and advance in one cycle | +1.064 ns at slow, no exception | `make margins` |
+| egr_ready within its clk_div2 budget | +0.573 ns at slow | `make margins` |
+| Ingress input 5.8 ns, egress output 12.6 ns, ring 16 ns | +1.054, +3.638, +13.250 ns (ring out; ring in +19.299) at slow | `make margins` |
 | Every signal pad in every mode | every timed pad positive at slow and fast | `make pad-timing` |
-| Clock slew 150 ps at typical | 95.0 ps worst | sign-off clocks |
+| Clock slew 150 ps at typical | 106.1 ps worst | sign-off clocks |
 | Slew and capacitance limits | no pin over, 46 of 46 items | sign-off electrical |
 | Core-clock trunk twice minimum width and spacing | pass | `make check-trunk` |
-| Signals on Metal1 to Metal5 | pass, 72,092 routed nets (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
+| Signals on Metal1 to Metal5 | pass, 71,499 routed nets (sign-off's top_layer counts the bond-pad terminals: open, 'tool:') | `make check-routing-layers` |
 | Routing clean | no router violation, no open, no short | sign-off routing |
-| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 84.5%, VDD Metal1 50.1%; every layer, cut and pad within | `make check-supply-em` |
-| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.839% at 155.8 mW; VDD 1.048%, VSS 0.988%; memory-BIST window 133.0 mW: 0.817%; VDD 1.021%, VSS 0.981% | sign-off ir, `make report-ir`, `make ir-bist` |
+| Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 53.0%, VDD Metal1 47.8%; every layer, cut and pad within | `make check-supply-em` |
+| Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.795% at 155.7 mW; VDD 0.994%, VSS 0.916%; memory-BIST window 133.1 mW: 0.768%; VDD 0.960%, VSS 0.902% | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS 27 of 27 | sign-off drc, lvs |
-| Utilization 53% | 52.93% placed | `make report-utilization` |
+| Utilization 53% | 52.92% placed | `make report-utilization` |
 | Coverage, mutants | lines 98.54%, branches 98.14%; mutants 26 of 30 and 14 of 20 | sign-off coverage, mutants |
 | Scan, reset, EXTEST, MBIST on the final netlist | all pass: scan shift, 1,331 reset checks, 1,233 EXTEST checks, MBIST clean and with a stuck bit in bank6 | `make scan-sim reset-xcheck extest-sim mbist-sim` |
 
 SRAM power, and every drop and current that it feeds, rests on the kit's
 typical Liberty of the SRAMs, so those figures are estimates. Power is
-155.8 mW at the typical corner over the full-load window (8,498,679 to
+155.7 mW at the typical corner over the full-load window (8,498,679 to
 8,748,679 ns of the workload run).
 
-Open (runs/pass13.rst, signoff/pending):
+Open (runs/pass14.rst, signoff/pending):
 
 - Sign-off's routing top_layer counts the 52 ports' terminals on the bond
   pads (TopMetal2), as its documentation says ports count. Every signal wire
   is on Metal2 to Metal5, which `make check-routing-layers` checks in its
   place. Tried again with signoff 1.6d on pass6 to pass9, rel10, rel101,
-  pass11, pass12 and pass13.
+  pass11, pass12, pass13 and pass14.
 - The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
   have no result on this layout. On pass10b's GDS (the same pad ring and
   grid before the straps were put on the grid) every part but one had no
   marker other than the Offgrid markers now mended; the front-end part did
   not end in 2 h 20 min and was stopped (runs/pass11.rst).
-- The integration note's figures are still run pass11's; pass13's are in
-  runs/pass13.rst. The Murphi models (`make model`) were not run again on
-  this revision.
 
 runs/correlation.rst explains the flow's correlation with sign-off.
 
@@ -131,16 +124,17 @@ The test command, which CI runs, is
 It runs `signoff run signoff/truckee_ddc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
-the four-state reset simulation. It took 28 minutes with the default
-`JOBS=8` on a clean checkout of commit 02d3311 in an empty environment
-(`env -i`, empty HOME), as CI runs it, with nothing beside it, and 34
-minutes with `JOBS=6` on commit db31fb3 beside a layout run.
+the four-state reset simulation. It took 35 minutes with `JOBS=6` on a
+clean checkout of commit 5e3ef98 in an empty environment (`env -i`, empty
+HOME), as CI runs it, beside a layout run, and 28 minutes with the default
+`JOBS=8` and nothing beside it on commit 02d3311, before the bench's two
+newest runs.
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and
 `make signoff` runs the whole sign-off and writes its figures to
-runs/signoff.csv (75 minutes on 8 cores in run pass13; on a clean checkout it
-first builds the chip, about 3 h in run pass13). A sign-off
+runs/signoff.csv (73 minutes on 8 cores in run pass14; on a clean checkout it
+first builds the chip, 2 h 53 min in run pass14). A sign-off
 takes up to 18 GB: never run two side by side on a 47 GB machine. The project's own
 checks on the routed chip are `make check-trunk`, `check-routing-layers`,
 `scan-sim`, `reset-xcheck`, `extest-sim`, `mbist-sim`, `bsdl-check`,

@@ -32,9 +32,10 @@ before, with no alarm.
 The tracker now makes such a row readable at the fourth boundary, a whole
 round after the new bound member's byte (rtl/group_tracker.v, young_ripe;
 doc/spec.rst, Delay scan). The two new runs, justify_opposite and
-justify_opposite_vt15, make the case three times each; with the tracker of
-before the mend, sign-off's bench fails both (doc/verification.rst, Checks
-of the mended faults):
+justify_opposite_vt15, make the case three times each. With the tracker of
+before the mend (``signoff run --only design,bench`` on a clone of
+5776b48 with rtl/group_tracker.v of 5ec165f's parent), sign-off's
+bench fails both (doc/verification.rst, Checks of the mended faults):
 
 .. code-block:: text
 

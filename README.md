@@ -124,11 +124,10 @@ The test command, which CI runs, is
 It runs `signoff run signoff/truckee_ddc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
-the four-state reset simulation. It took 35 minutes with `JOBS=6` on a
-clean checkout of commit 5e3ef98 in an empty environment (`env -i`, empty
-HOME), as CI runs it, beside a layout run, and 28 minutes with the default
-`JOBS=8` and nothing beside it on commit 02d3311, before the bench's two
-newest runs.
+the four-state reset simulation. It took 31 minutes with the default
+`JOBS=8` on a clean checkout of commit c34b6fd in an empty environment
+(`env -i`, empty HOME), as CI runs it, with nothing beside it, and 35
+minutes with `JOBS=6` on commit 5e3ef98 beside a layout run.
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and

@@ -312,6 +312,17 @@ foreach inst $resized {
   lassign [$inst getLocation] x y
   lappend windows [list [expr {$x - $room}] [expr {$y - $rows}] [expr {$x + $room}] [expr {$y + $rows}]]
 }
+# Buffers and delay cells in front of SRAM or pad pins take those pins off the
+# nets that hold their diodes; each net that meets a hard block gets its diodes
+# again (flow/scripts/macro_diodes.tcl), with room made and movement allowed as
+# for the resized cells.
+source flow/scripts/macro_diodes.tcl
+set new_diodes [macro_diodes]
+puts "eco2: [llength $new_diodes] antenna diodes added beside hard-block nets' inputs"
+foreach inst $new_diodes {
+  lassign [$inst getLocation] x y
+  lappend windows [list [expr {$x - $room}] [expr {$y - $rows}] [expr {$x + $room}] [expr {$y + $rows}]]
+}
 set decaps_out 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
@@ -329,7 +340,7 @@ puts "eco2: $decaps_out decap cells taken out beside the new cells"
 
 # Only the new and the resized cells move.
 set moving {}
-foreach inst $resized { dict set moving [$inst getName] 1 }
+foreach inst [concat $resized $new_diodes] { dict set moving [$inst getName] 1 }
 set locked {}
 foreach inst [$block getInsts] {
   if {[string match *eco2_* [$inst getName]] || [dict exists $moving [$inst getName]]} continue

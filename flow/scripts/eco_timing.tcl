@@ -132,6 +132,12 @@ repair_design -slew_margin 20 -cap_margin 20
 puts "eco: [eco_upsize_violators] drivers upsized for their limits"
 puts "eco: [eco_clock_pins_over 0.16] clock pins over 0.16 ns at slow after repair"
 
+# Hold buffers in front of SRAM pins take those pins off the nets that hold
+# their diodes; each net that meets a hard block gets its diodes again
+# (flow/scripts/macro_diodes.tcl). They are new, so they move below.
+source flow/scripts/macro_diodes.tcl
+puts "eco: [llength [macro_diodes]] antenna diodes added beside hard-block nets' inputs"
+
 # Only new, resized and moved cells move. Repair may have removed some of the
 # others, so they are found again by name.
 set locked {}

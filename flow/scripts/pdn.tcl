@@ -14,9 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Widths and pitches are derived in doc/floorplan.rst. The ring sits in the 40 um
-# between the core and the pads and takes the six VDD and six VSS pads.
+# between the core and the pads and takes the six VDD and six VSS pads. Its two
+# 10 um sides run side by side along the whole core, so they stand 5 um apart:
+# the kit's TM2.bR asks 5 um beside a TopMetal2 line over 5 um wide for a
+# parallel run over 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.0 -offset 20.0 \

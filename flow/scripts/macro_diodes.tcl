@@ -15,12 +15,12 @@
 # diode within macro_diode_reach of the point chosen for it, gets none. The
 # caller legalizes the new diodes (detailed_placement) and routes their nets.
 
-set macro_diode_master sg13g2_antennanp
+set ::macro_diode_master sg13g2_antennanp
 # How far from its target a diode may lie and still count as beside it, um.
-set macro_diode_reach 15.0
+set ::macro_diode_reach 15.0
 # SRAM pins keep a 5 um halo for pin access (macro_place.tcl): the diode goes
 # just past it.
-set macro_diode_halo 6.0
+set ::macro_diode_halo 6.0
 
 # A point in chip coordinates beside the input iterm, as {x y} in DBU.
 proc macro_diode_point {iterm} {

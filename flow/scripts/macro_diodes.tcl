@@ -106,8 +106,13 @@ proc macro_diodes {} {
       foreach point $diodes {
         lassign $point dx dy near_diode
         if {abs($dx - $px) + abs($dy - $py) <= $reach} {
+          # A diode of the router's antenna repair has no record yet.
           set property [odb::dbStringProperty_find $near_diode macro_diode_for]
-          $property setValue [linsert [$property getValue] end $key]
+          if {$property eq "NULL"} {
+            odb::dbStringProperty_create $near_diode macro_diode_for [list $key]
+          } else {
+            $property setValue [linsert [$property getValue] end $key]
+          }
           set near 1
           break
         }

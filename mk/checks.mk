@@ -18,7 +18,8 @@ UTILIZATION_ODB ?= $(CHECKS_PLACED)
 UTILIZATION_MIN ?= 50
 UTILIZATION_MAX ?= 53
 
-.PHONY: checks check-supply-em report-ir report-utilization ir-bist test-checks margins pad-timing
+.PHONY: checks check-supply-em report-ir report-utilization ir-bist test-checks margins pad-timing \
+        check-antenna-gds check-tm2-space
 
 checks: check-supply-em report-ir report-utilization
 
@@ -51,6 +52,24 @@ test-checks:
 	bash tests/utilization_check.sh
 	bash tests/ir_bist_check.sh
 	bash tests/excerpts_check.sh
+	bash tests/gds_rule_checks.sh
+
+# THE KIT'S RULES ON THE SEALED GDS THAT SIGN-OFF DOES NOT SHOW
+# The antenna rules with the metal and gates inside the SRAMs and pads, a
+# driver or diode counting only from the layer that joins it (over half an
+# hour on this die), and TM2.bR, the space beside wide TopMetal2
+# (doc/gds_finish.rst, Rules that sign-off does not show).
+GDS_CHECK ?= $(GDS_SEALED)
+
+check-antenna-gds: $(GDS_CHECK)
+	mkdir -p $(CHECKS_DIR)
+	KLAYOUT_THREADS=$(JOBS) bash scripts/check_antenna_gds.sh $(GDS_CHECK) truckee_ddc $(CHECKS_DIR)/antenna_gds \
+	  | tee $(CHECKS_DIR)/antenna_gds.txt
+
+check-tm2-space: $(GDS_CHECK)
+	mkdir -p $(CHECKS_DIR)
+	bash scripts/check_tm2_wide_space.sh $(GDS_CHECK) truckee_ddc $(CHECKS_DIR)/tm2_space \
+	  | tee $(CHECKS_DIR)/tm2_space.txt
 
 # Worst paths of the tracker loop and the port budgets, one corner a session,
 # from sign-off's own database, Liberty and parasitics.

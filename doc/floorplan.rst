@@ -258,7 +258,11 @@ ring and the pad straps we expect under 10 mV, against the specification's
   with TopVia1. No Metal5 strap lies over the channels, whose Metal5 is left to
   the buses.
 - The ring is on TopMetal2, VDD outside and VSS inside, in the 40 um between core
-  and pads.
+  and pads: 4 um from the core, two 10 um sides 5 um apart, 29 um in all. The
+  two sides run side by side along the whole core, so the kit's TM2.bR (5 um
+  beside a TopMetal2 line over 5 um wide, over a run of more than 50 um)
+  sets their space; at 4 um, as up to run pass14, each side of the ring broke
+  it (`make check-tm2-space`, doc/gds_finish.rst).
 - The kit's supply pads stop their core pins 2 um short of the pad edge, so
   ``pdngen`` cannot join the ring to them. Each VDD pad's TopMetal2 pin is
   extended to the VDD ring. Each VSS pad's TopMetal1 rail is extended under the
@@ -277,3 +281,23 @@ Decap cells fill the gaps in the rows before detailed routing, less every
 third one, which is left free for antenna diodes and ECO cells. They raise the
 Activ density of windows that hold only logic rows, where filler cells alone
 left one 800 um window at 23.82% against the 25% of AFil.g2 (run pass3).
+
+Antenna diodes at the hard blocks
+---------------------------------
+
+Inside an SRAM or a pad, the wire from a pin to its gates takes up to 41% of
+the kit's antenna limit, and the router's antenna check, which reads the
+SRAMs' pins from their LEF, does not see it. After the repairs of the global
+route stage, ``flow/scripts/post_global_route.tcl`` calls
+``flow/scripts/macro_diodes.tcl``: every signal net that meets an SRAM or a
+pad, other than the bond-pad nets, gets an antenna diode beside each of its
+inputs, that is beside each SRAM or pad input pin (6 um out from the SRAM's
+pin edge, past its 5 um pin halo, or at the nearest point of the core's edge
+for a pad) and beside each cell input on the net. Detailed placement
+legalizes the diodes and the incremental global router routes their nets.
+Each diode records the pins it serves, so both routed ECO rounds call the
+procedure again and add diodes only where a new buffer or delay cell took a
+pin onto a new net. At the global-route stage of run pass15 it added 4,782
+diodes; 164 lie over 15 um from the point chosen for a pin they serve, the
+farthest 209 um, beside the pads whose stretch of core edge an SRAM's halo
+takes.

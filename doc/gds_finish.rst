@@ -153,3 +153,43 @@ Open items
 - Activ has 2 points of margin over its global minimum and Metal5 4 points
   under its maximum.
 - The kit's full DRC and LVS have not been run on a sealed GDS.
+
+Rules that sign-off does not show
+---------------------------------
+
+Two of the kit's rules are checked on the sealed GDS by the project's own
+targets, since sign-off's drc does not report them on this die:
+
+``make check-antenna-gds`` (``scripts/check_antenna_gds.sh``)
+  The kit's antenna deck, rewritten at run time into build/checks: the metal
+  of each layer is summed with the layers below it over the gate area, with
+  the metal and gates inside the SRAMs and pads counted, and a driver or
+  diode counts only from the layer whose metal joins it. The kit's own deck
+  counts a diode that only a higher metal joins, and the router's check reads
+  the SRAMs' pins from their LEF, without their inside wire. Every Ant.*
+  marker is a miss. It takes over half an hour on this die.
+
+``make check-tm2-space`` (``scripts/check_tm2_wide_space.sh`` and ``.drc``)
+  TM2.bR: the space beside a TopMetal2 line wider than 5.0 um, over a run of
+  more than 50.0 um, is at least 5.0 um. The kit's deck writes this rule as a
+  separation between TopMetal2 and its own wide part, and finds no marker on
+  two 10 um lines 4 um apart; the check measures every TopMetal2 space under
+  5.0 um over a run of more than 50.0 um and keeps those with an edge on a
+  part over 5.0 um wide.
+
+``tests/gds_rule_checks.sh``, in ``make test-checks``, runs both on small
+layouts that ``scripts/write_probe_gds.py`` writes: a gate under 100 um2 of
+Metal4 with no diode (ratio 505, a miss on Metal4 and every layer above), the
+same gate with a diode on Metal1 (no marker), two 10 um TopMetal2 lines 4 um
+apart (one TM2.bR marker) and 5 um apart (none), and a missing GDS (exit 2).
+
+What they found
+  Run pass14's sealed GDS breaks TM2.bR on the four sides of the core ring
+  (its two sides then stood 4 um apart) and the antenna rule on one net,
+  u_core/u_bank4_ram/place32888/A at 254 against 200 on Metal4. Neither
+  figure comes from these targets, which were written after pass14's build
+  had left this machine. On the floorplan database of the flow before the
+  ring change, streamed from its DEF with the flow's layer map, ``make
+  check-tm2-space`` gives the same four markers; on this revision's it gives
+  none. Neither target has run on a sealed GDS of this revision: both items
+  are open in the README's known issues.

@@ -10,10 +10,19 @@ is a flat 72-pad chip on IHP SG13G2 with 13 kit SRAMs and a 103 MHz core clock.
 
 ![Routed chip](doc/images/layout_pass14.png)
 
-The picture is run pass14's routed database, the layout of this revision,
+The picture is run pass14's routed database, the layout of commit 5ec165f,
 drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass13.png,
 layout_pass12.png and layout_pass11.png are runs pass13's, pass12's and
 pass11's, and doc/images/layout.png release 1.0's.
+
+**This revision's flow has not been run past global routing.** It changes
+the flow in two places, for two faults of pass14's sealed GDS that sign-off
+does not show (Known issues, below): the core ring's two TopMetal2 sides stand
+5 um apart instead of 4 (TM2.bR), and every net that meets an SRAM or a pad
+gets an antenna diode beside each of its inputs
+(`flow/scripts/macro_diodes.tcl`, after global routing and again in both
+routed ECO rounds). Until a layout of this revision is routed, sealed and
+signed off, both faults stay open, and the figures below are pass14's.
 
 **Run pass14 gives `SIGNOFF OPEN`: 28 checks pass, and routing is open only
 on its 'tool:' top_layer row, the same verdict as runs pass11 and pass13.**
@@ -52,7 +61,8 @@ Checks of the mended faults):
 
 A bound search whose group gains or loses a writing member while it runs is
 also run again. The constraints and the sign-off configuration have not
-changed since commit f0663f7, and the flow not since commit 0355b65, whose
+changed since commit f0663f7. Before this revision's ring and diode changes
+the flow had not changed since commit 0355b65, whose
 scan stitch ends each chain on the flop of its clock nearest its scan-out
 mux and whose routed ECO times its second round's repairs on sign-off's
 parasitics (runs/pass13.rst).
@@ -91,6 +101,7 @@ Figures from run pass14 (layout of commit 5ec165f, sign-off of commit
 | Supply EM, 60% of the LEF limit at 1.25 times peak | pass at the full-load window: worst VSS Metal1 53.0%, VDD Metal1 47.8%; every layer, cut and pad within | `make check-supply-em` |
 | Static IR 1.6% (locked); 2% per rail at 1.25 times | 0.795% at 155.7 mW; VDD 0.994%, VSS 0.916%; memory-BIST window 133.1 mW: 0.768%; VDD 0.960%, VSS 0.902% | sign-off ir, `make report-ir`, `make ir-bist` |
 | DRC and LVS, sealed and filled | DRC no marker, LVS 27 of 27 | sign-off drc, lvs |
+| The kit's rules that sign-off does not show: antenna with the SRAMs' and pads' own metal and gates; TM2.bR | miss on pass14: antenna 1 net (254 against 200 on Metal4); TM2.bR 4 markers (Known issues) | `make check-antenna-gds`, `make check-tm2-space` |
 | Utilization 53% | 52.92% placed | `make report-utilization` |
 | Coverage, mutants | lines 98.54%, branches 98.14%; mutants 26 of 30 and 14 of 20 | sign-off coverage, mutants |
 | Scan, reset, EXTEST, MBIST on the final netlist | all pass: scan shift, 1,331 reset checks, 1,233 EXTEST checks, MBIST clean and with a stuck bit in bank6 | `make scan-sim reset-xcheck extest-sim mbist-sim` |
@@ -112,6 +123,33 @@ Open (runs/pass14.rst, signoff/pending):
   grid before the straps were put on the grid) every part but one had no
   marker other than the Offgrid markers now mended; the front-end part did
   not end in 2 h 20 min and was stopped (runs/pass11.rst).
+
+Known issues: the kit's rules broken by pass14's sealed GDS that sign-off
+does not show (doc/gds_finish.rst, Rules that sign-off does not show):
+
+- **truckee_ddc:drc:rule/TM2.bR**, 4 markers on pass14: 'Min. space beside
+  a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um', at
+  (1714.80, 346.88), (1714.80, 3085.36), (344.00, 1716.12) and (3085.60,
+  1716.12), the four sides of the core ring, whose 10 um TopMetal2 sides
+  stood 4 um apart. `flow/scripts/pdn.tcl` now sets them 5 um apart.
+  `make check-tm2-space` gives these four markers on the floorplan database
+  of the flow before the change, drawn from its DEF, and none on this
+  revision's floorplan database (1,734 TopMetal2 shapes). No sealed GDS of
+  this revision has been checked, so the item stays open.
+- **truckee_ddc: antenna**, 1 net on pass14: u_core/u_bank4_ram/place32888/A
+  (net u_core/net36511) at 254 on Metal4 against the technology LEF's 200,
+  with the metal summed up the layers over the gate area, the metal and gates
+  inside the SRAMs counted, and a driver or diode counted only from the layer
+  that joins it. This figure was not measured by this repository's scripts:
+  pass14's build is no longer on this machine. On this revision's tree-stage
+  database that buffer input shares its net with an SRAM pin
+  (A_BIST_ADDR[8] of bank 5), whose own wire and gates the router's antenna
+  check does not see. The flow now puts a diode beside each input of every
+  net that meets an SRAM or a pad: 4,782 at the global-route stage of run
+  pass15 of this revision, which did not go further in the session that
+  started it. `make
+  check-antenna-gds` (the kit's antenna deck, rewritten at run time to count
+  diodes by layer) has run only on its probe layouts, so the item stays open.
 
 runs/correlation.rst explains the flow's correlation with sign-off.
 
@@ -137,7 +175,9 @@ first builds the chip, 2 h 53 min in run pass14). A sign-off
 takes up to 18 GB: never run two side by side on a 47 GB machine. The project's own
 checks on the routed chip are `make check-trunk`, `check-routing-layers`,
 `scan-sim`, `reset-xcheck`, `extest-sim`, `mbist-sim`, `bsdl-check`,
-`check-supply-em`, `report-ir`, `ir-bist` and `report-utilization`, and
+`check-supply-em`, `report-ir`, `ir-bist`, `report-utilization`,
+`check-antenna-gds` (over half an hour) and `check-tm2-space` on the sealed
+GDS, and
 `make margins` and `make pad-timing` write the worst paths of the budgets
 and of every pad from sign-off's output; `scripts/write_excerpts.sh`
 copies a run's power, margin and pad-timing excerpts into runs/, and `make

@@ -164,8 +164,9 @@ the flow through placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the scan-shift simulation on the placed netlist and
 the four-state reset simulation. It took 31 minutes with the default
 `JOBS=8` on a clean checkout of commit c34b6fd in an empty environment
-(`env -i`, empty HOME), as CI runs it, with nothing beside it, and 35
-minutes with `JOBS=6` on commit 5e3ef98 beside a layout run.
+(`env -i`, empty HOME), as CI runs it, with nothing beside it, and 46
+minutes with `JOBS=6` on commit b87d9ac beside a layout run (8 of 8
+targets passed).
 
 `make` builds the routed chip, its sealed and filled GDS and the hand-off views
 (LEF, Liberty and SPEF at slow and fast, netlist, SDC in build/views), and

@@ -8,9 +8,10 @@ It is ``make JOBS=8 gds-finish`` on a clean clone of commit ab5af56, with
 build/ on an empty folder, started at 10:50:28. It stopped twice in the
 global-route stage on faults of the new script, and after each mend (commits
 6d187ee and dbacfae) the same command went on from the tree stage's
-database, last at 14:37:13. It was stopped in detailed routing, by hand,
-when the session that started it had to end: the routed database, the ECO
-rounds, the GDS, the sign-off and the GDS checks were not run.
+database, last at 14:37:13. It was stopped by hand at 16:02, in sign-off's
+parasitics of the base variant, when the session that started it had to
+end: the ECO rounds, the sealed GDS, the sign-off and the antenna check on
+the GDS were not run.
 
 What it reached
 ---------------
@@ -38,3 +39,11 @@ Detailed route (log 5_2_route.tmp.log)
   iterations. The router's antenna check then found 31 violations in its
   LEF view and inserted 71 diodes, and the second routing began at 638
   violations.
+  The router's next antenna check found 1 violation and inserted 4
+  diodes; the routing after it ended at 0 violations. The base variant's
+  report stage wrote 6_final.gds.
+
+Base GDS (6_final.gds, unsealed and without fill)
+  ``scripts/check_tm2_wide_space.sh`` on it: no TM2.bR marker (9 s). The
+  ECO rounds do not touch TopMetal2; the seal ring and fill, which add to
+  it, were not run, so TM2.bR stays open until the sealed GDS is checked.

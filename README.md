@@ -15,7 +15,7 @@ drawn by `scripts/layout_picture.tcl`; doc/images/layout_pass13.png,
 layout_pass12.png and layout_pass11.png are runs pass13's, pass12's and
 pass11's, and doc/images/layout.png release 1.0's.
 
-**This revision's flow has not been run past global routing.** It changes
+**This revision's flow has not been run past its routed base variant.** It changes
 the flow in two places, for two faults of pass14's sealed GDS that sign-off
 does not show (Known issues, below): the core ring's two TopMetal2 sides stand
 5 um apart instead of 4 (TM2.bR), and every net that meets an SRAM or a pad
@@ -134,7 +134,8 @@ does not show (doc/gds_finish.rst, Rules that sign-off does not show):
   stood 4 um apart. `flow/scripts/pdn.tcl` now sets them 5 um apart.
   `make check-tm2-space` gives these four markers on the floorplan database
   of the flow before the change, drawn from its DEF, and none on this
-  revision's floorplan database (1,734 TopMetal2 shapes). No sealed GDS of
+  revision's floorplan database (1,734 TopMetal2 shapes), nor on the
+  unsealed routed base GDS of run pass15 (runs/pass15.rst). No sealed GDS of
   this revision has been checked, so the item stays open.
 - **truckee_ddc: antenna**, 1 net on pass14: u_core/u_bank4_ram/place32888/A
   (net u_core/net36511) at 254 on Metal4 against the technology LEF's 200,
@@ -146,8 +147,7 @@ does not show (doc/gds_finish.rst, Rules that sign-off does not show):
   (A_BIST_ADDR[8] of bank 5), whose own wire and gates the router's antenna
   check does not see. The flow now puts a diode beside each input of every
   net that meets an SRAM or a pad: 4,782 at the global-route stage of run
-  pass15 of this revision, which did not go further in the session that
-  started it. `make
+  pass15 of this revision, which was stopped before its ECO rounds. `make
   check-antenna-gds` (the kit's antenna deck, rewritten at run time to count
   diodes by layer) has run only on its probe layouts, so the item stays open.
 
